@@ -1,0 +1,324 @@
+Azolla-WDN interface
+====================
+
+This is what is seen at the ports and registers of ``azolla_wdn``. Times are in
+cycles of the clock named, counted from the rising edge at which a value is
+sampled.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tid``
+     - in
+     - 1, 64, 1, 1, 1
+     - ``clk``
+     - west
+     - Pixels in. TUSER marks the first beat of a frame, TLAST the last beat of
+       a line, TID the plane. No TREADY: the block takes every beat.
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tid``
+     - out
+     - 1, 64, 1, 1, 1
+     - ``clk``
+     - east
+     - Pixels out, same format.
+   * - ``ring_in_valid``, ``ring_in_first``, ``ring_in_data``
+     - in
+     - 1, 1, 32
+     - ``ring_clk``
+     - west
+     - Register ring in. ``first`` marks a header flit.
+   * - ``ring_out_valid``, ``ring_out_first``, ``ring_out_data``
+     - out
+     - 1, 1, 32
+     - ``ring_clk``
+     - east
+     - Register ring out: forwarded packets and responses.
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1 each
+     - 
+     - south
+     - Core clock (714 ps) and ring clock (10 ns), asynchronous.
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - 1 each
+     - asynchronous
+     - south
+     - Active-low resets of the core and ring domains.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - both
+     - south
+     - Scan shift enable and the 16 chains. ``scan_en`` is 0 in functional
+       operation; ``scan_out`` is 0 in the RTL.
+
+Every input and output is registered next to its pin. Pixel ports are timed at
+285 ps (inputs) and 355 ps (outputs) of the core period from the mean clock
+arrival at the registers, and ring ports at 4.5 ns of the ring period.
+
+Pixel stream
+------------
+
+A beat carries four pixels of one line, the leftmost in ``tdata[15:0]`` and the
+rightmost in ``tdata[63:48]``. A frame of W by H pixels is H lines of W/4
+beats. Within a frame, beats come exactly every other cycle with no gap between
+lines: beat b of a frame arrives b·2 cycles after the first. TUSER is 1 on
+beat 0 only, TLAST is 1 on the last beat of each line, and TID holds the plane
+(0 or 1) on every beat. Between frames ``s_axis_tvalid`` may be 0 for any time.
+
+Width and height come from the committed shared registers. W is a multiple of
+64 from 1024 to 2048 and H a multiple of 16 from 32 to 2048.
+
+The output stream has the same format. The first output beat of a frame
+leaves exactly ``LATENCY = 33·W/2 + 96`` cycles after its first input beat
+(33,888 cycles at W = 2048), and its H·W/4 beats follow one every other cycle
+with no gap. TID on the output is the frame's plane. ``m_axis_tvalid`` is 0
+between frames.
+
+Frame starts
+~~~~~~~~~~~~
+
+A beat with TUSER = 1 that is not inside an accepted frame is a frame start. It
+is accepted when all of the following hold, and otherwise it is dropped whole:
+the start error counter and flag count it, and every beat up to the next frame
+start is ignored.
+
+1. ``CONTROL.enable`` is 1 in the core shadow and the copy after the last reset
+   has landed.
+2. The committed width and height are in range.
+3. Either the block is empty (every beat of every accepted frame has left), or
+   the start lies a whole number m ≥ H of slots (W/2 cycles) after the previous
+   accepted start and the size equals the previous frame's.
+
+A frame takes its plane from TID of its first beat, and its parameters (the
+plane's A, B, C, D and the shared set) from the core shadow in the cycle of
+that beat. A frame whose size differs from the previous frame's is accepted
+only into an empty block. A frame start while the block is empty restarts the
+slot grid.
+
+Errors inside a frame
+~~~~~~~~~~~~~~~~~~~~~
+
+Once a frame is accepted it always leaves complete, with H lines on time. Any
+of these ends its input early: ``s_axis_tvalid`` 0 on a beat cycle, a beat on
+the cycle between two beat cycles, TUSER 1 on any beat but the first, TLAST 0
+on the last beat of a line, or TLAST 1 on another beat. The first such error
+increments the input error counter and sets its flag, and every later pixel of
+that frame is taken as 0 at the normal cadence. Beats are then ignored until
+the frame's last beat cycle has passed. A TUSER inside a frame never starts a
+frame.
+
+Register ring
+-------------
+
+A packet is two flits on consecutive ring cycles: a header with ``first`` = 1
+and a data flit with ``first`` = 0.
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - response: 0 for a request, 1 for a response
+   * - 30:28
+     - operation: 1 write, 2 read; other codes are forwarded and never answered
+   * - 27:20
+     - node
+   * - 19:12
+     - reserved, forwarded unchanged
+   * - 11:0
+     - register address
+
+The node's own number is the top-level parameter ``NODE_ID`` (reset value 1).
+Every flit leaves ``ring_out`` exactly two ring cycles after it entered
+``ring_in``. A request addressed to this node is answered in place: its header
+leaves with the response bit set, and its data flit carries the read data (for
+a read) or the data written (for a write). Responses and packets for other
+nodes pass unchanged. A header that is not followed by a data flit in the next
+cycle, or a data flit without a header before it, is dropped, counted in the
+ring error flag, and never forwarded. After a ring reset the node discards
+flits until a header arrives, so a packet cut by a reset on either side never
+shifts the framing.
+
+Registers
+---------
+
+All registers are 32 bits in the ring domain. Writes to read-only registers and
+to unused addresses are answered and change nothing; reads of unused addresses
+return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ID
+     - R
+     - 0x5744_0100
+     - Block identifier and version.
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0x1
+     - Bit 0 enable: frame starts are accepted only when set. Crosses with the
+       shared set.
+   * - 0x002
+     - COMMIT
+     - W
+     - 0
+     - Bit 0 commits plane 0, bit 1 plane 1, bit 2 the shared set (CONTROL,
+       size, noise variances, strengths, parent scales). Reads 0.
+   * - 0x003
+     - STATUS
+     - R
+     - 0
+     - Bit 0 the core holds the committed bank (copy landed, no transfer
+       pending), bit 1 a transfer is in progress.
+   * - 0x004
+     - ERROR_FLAGS
+     - R/W1C
+     - 0
+     - Bit 0 frame start dropped, bit 1 input error inside a frame, bit 2
+       ring framing error. Sticky; writing 1 clears.
+   * - 0x008, 0x009
+     - FRAMES_IN_0, FRAMES_IN_1
+     - R
+     - 0
+     - Accepted frames of each plane, 16 bits, wrapping.
+   * - 0x00A, 0x00B
+     - FRAMES_OUT_0, FRAMES_OUT_1
+     - R
+     - 0
+     - Frames of each plane whose last beat has left.
+   * - 0x00C
+     - START_ERRORS
+     - R
+     - 0
+     - Dropped frame starts, 16 bits.
+   * - 0x00D
+     - INPUT_ERRORS
+     - R
+     - 0
+     - Frames with an input error, 16 bits.
+   * - 0x010 + 0x10·p
+     - STAB_A_p
+     - RW
+     - 16384
+     - Stabilizer gain A of plane p, unsigned Q8.8, bits 15:0.
+   * - 0x011 + 0x10·p
+     - STAB_B_p
+     - RW
+     - 24
+     - Stabilizer offset B, signed, bits 23:0.
+   * - 0x012 + 0x10·p
+     - DESTAB_C_p
+     - RW
+     - 1024
+     - Destabilizer gain C, unsigned, bits 23:0.
+   * - 0x013 + 0x10·p
+     - DESTAB_D_p
+     - RW
+     - 0
+     - Destabilizer offset D, signed, bits 31:0.
+   * - 0x080
+     - FRAME_WIDTH
+     - RW
+     - 2048
+     - W, bits 11:0.
+   * - 0x081
+     - FRAME_HEIGHT
+     - RW
+     - 2048
+     - H, bits 11:0.
+   * - 0x088 + i
+     - NOISE_VAR_i
+     - RW
+     - model
+     - Noise variance of subband i (0 to 8: L1 LH, L1 HL, L1 HH, L2 LH, L2 HL,
+       L2 HH, L3 LH, L3 HL, L3 HH), unsigned Q12.4, bits 15:0.
+   * - 0x091 + l
+     - STRENGTH_l
+     - RW
+     - 16
+     - Strength of level l+1, unsigned Q4.4, bits 7:0.
+   * - 0x094 + i
+     - PARENT_SCALE_i
+     - RW
+     - model
+     - Parent scale of subband i (0 to 5: L1 LH to L2 HH), unsigned Q2.14,
+       bits 15:0.
+   * - 0x040 to 0x0FF, with bit 6 set
+     - committed copies
+     - R
+     - as staging
+     - The committed bank, at the staging address plus 0x040 (plane sets) or
+       plus 0x040 from 0x080 (shared set at 0x0C0 and up).
+
+Unused bits of a register read 0 and a write ignores them. The reset values
+marked "model" are in the register table of the reference model, and the RTL's
+defaults package is generated from it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Frame start on the slot grid, m ≥ H slots after the previous start, same
+       size
+     - Accepted. Both frames run at their fixed latency; their outputs follow
+       with no gap when m = H.
+   * - Frame start off the grid, or fewer than H slots after the previous
+       start, while frames are in flight
+     - Dropped and counted; the frames in flight are unaffected.
+   * - Frame start with a new committed size while frames are in flight
+     - Dropped and counted. Accepted once the block is empty.
+   * - Error inside a frame
+     - Counted once; the rest of the frame is zeros; the frame leaves with H
+       lines on time.
+   * - Parameter write to staging while frames run
+     - No effect on any frame until committed.
+   * - Commit while frames run
+     - Frames that started before the copy landed keep their set; frames that
+       start after use the new one. The copy lands within 4 ring cycles plus 4
+       core cycles of the commit's data flit, or after the transfer in
+       progress when there is one.
+   * - Two commits of the same set before the first copy lands
+     - The second is held until the first transfer ends, then sent; a frame
+       gets the first or the second set, never a mix.
+   * - Commit and parameter write to the same register in one packet stream
+     - Flits act in arrival order.
+   * - Core reset alone
+     - Output stops within three cycles on a beat boundary; frames in flight
+       are lost; the ring keeps its registers; after the reset the committed
+       bank is copied and frame starts wait for it.
+   * - Ring reset alone
+     - Registers return to defaults; frames in flight keep their set; the
+       default bank is copied to the core after the reset and frame starts wait
+       for it. A packet cut by the reset is not answered.
+   * - Both resets together
+     - Both of the above; the copy follows the later release.
+   * - Beat in the first cycle after a core reset ends
+     - Ignored: no frame is accepted until the copy has landed.
+   * - Flit in the first cycle after a ring reset ends
+     - Taken if it is a header, discarded otherwise.
+   * - Read of a counter while it changes
+     - The value of a snapshot taken at most 16 core cycles plus 8 ring cycles
+       earlier.

@@ -1,0 +1,496 @@
+Azolla-WDN specification
+========================
+
+Azolla-WDN is the spatial wavelet denoiser of the X-ray image processor.
+Corrected 16-bit pixels of either plane of a biplane system enter on the west
+edge as an AXI4-Stream of four pixels a beat, one beat every other cycle of the
+1.4 GHz core clock. The block stabilizes the noise with a generalized Anscombe
+transform, decomposes each frame into three levels of the 5/3 integer wavelet,
+shrinks every detail coefficient with the bivariate parent-child rule, rebuilds
+the frame and inverts the stabilizer. The denoised stream leaves on the east
+edge at a latency that is the same for every frame.
+
+The block is one flat partition, ``azolla_wdn``, on ASAP7 with 36
+``fakeram_256x128`` macros. Its ports, registers and the outcome of colliding
+requests are given in the interface specification. This document is the plan:
+the data path, the number formats, the schedule, the memory map, clocking,
+resets, scan, the floorplan and the layout rules.
+
+Data path
+---------
+
+A frame is W by H pixels. The size parameter ``COLUMNS`` is the number of pixel
+columns that the level-one datapath takes per cycle. It is built at 2, which
+matches one 64-bit beat every other cycle (2.8 Gpixel/s). The range named for
+the parameter is 1 to 3; the level-one lifting takes an even and an odd column
+in each cycle, so the RTL builds only ``COLUMNS = 2`` and stops elaboration on
+any other value. A value of 1 misses the throughput target and 3 gives no
+benefit at one beat every other cycle. The choice is recorded with the cell
+counts in the runs table.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stage
+     - ``wdn_input``
+     - Registers the beats next to the pins, checks cadence, TUSER and TLAST
+       inside an accepted frame, and hands two pixels a cycle to the
+       stabilizer. After an error it replaces the rest of the frame by zeros.
+   * - Frame sequencer
+     - ``wdn_sequencer``
+     - Accepts or drops frame starts, keeps the table of frames in flight, runs
+       the slot timer and gives every stage its job for each slot.
+   * - Stabilizer
+     - ``wdn_stabilizer``
+     - z = isqrt(clamp(((A·x) >> 8) + B)) on two lanes.
+   * - Forward lifting
+     - ``wdn_lift_fwd``
+     - 5/3 lifting, horizontal then vertical, one instance per level.
+   * - Detail stores
+     - ``wdn_detail_store``
+     - Raw and shrunk rows of each orientation of one level, and the level's
+       lifting rows, behind time-division ports.
+   * - Shrinkage
+     - ``wdn_shrink``
+     - Window sum of squares, parent scaling, normalization, square root,
+       divide and gain. Three units for level one, one shared by levels two
+       and three.
+   * - Inverse lifting
+     - ``wdn_lift_inv``
+     - 5/3 synthesis, vertical then horizontal, one instance per level.
+   * - Destabilizer
+     - ``wdn_destabilizer``
+     - x = clamp(((C·z²) >> 16) + D) on two lanes.
+   * - Output stage
+     - ``wdn_output``
+     - Packs four pixels a beat and drives TUSER, TLAST and TID at the fixed
+       latency, from registers next to the pins.
+   * - Register ring node
+     - ``wdn_ring``
+     - Ring packets, staging and committed register banks, status, in the
+       ring clock domain.
+   * - Configuration crossing
+     - ``wdn_config_cdc``
+     - Four-phase handshake that moves the committed bank to the core shadow
+       and the status back.
+
+Wrappers hold every kit cell that the RTL names: ``wdn_sram`` (one
+``fakeram_256x128``), ``wdn_clock_gate`` (ICG), ``wdn_sync`` (two-flop
+synchronizer) and ``wdn_reset_sync``.
+
+Stabilizer
+~~~~~~~~~~
+
+For each pixel x (unsigned 16 bits) of a frame of plane p::
+
+    r = ((A_p · x) >> 8) + B_p          A_p unsigned Q8.8, B_p signed 24 bits
+    z = isqrt(min(max(r, 0), 2^24 − 1))  floor square root, 12 bits
+
+A generalized Anscombe transform with gain α (DN per electron), offset g and
+read noise σ (DN) and z scaled to a noise standard deviation of 4 LSB uses
+A = 16384/α and B = 64·(3α/8 + σ²/α − g). The reset values are those of α = 1,
+σ = 0 and g = 0: A = 16384 and B = 24. The transform is defined for registers
+whose z stays within 12 bits, which the clamp enforces for any setting.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+Each level applies the 5/3 integer lifting along rows and then along columns.
+For a sequence x of even length 2N::
+
+    d[n] = x[2n+1] − ((x[2n] + x[2n+2]) >>> 1)       x[2N] = x[2N−2]
+    s[n] = x[2n]   + ((d[n−1] + d[n] + 2) >>> 2)     d[−1] = d[0]
+
+``>>>`` is an arithmetic shift (floor). Subbands are named by the horizontal
+filter first: LL = s of the column transform of the row s, LH = d of the column
+transform of the row s, HL = s of the column transform of the row d,
+HH = d of both. Level 1 takes z (W by H), level 2 takes LL1 (W/2 by H/2) and
+level 3 takes LL2 (W/4 by H/4). LL3 is not shrunk.
+
+Shrinkage
+~~~~~~~~~
+
+Every detail coefficient y1 of level ℓ and orientation o is shrunk from its raw
+3x3 window w (rows and columns mirrored at the subband's edges: index −1 reads
+1, index N reads N−2), its parent y2 at row k>>1 and column c>>1 of the same
+orientation one level coarser (zero at level 3), the noise variance
+register NV (Q12.4, LSB²), the level's strength STR (Q4.4) and the subband's
+parent scale PS (Q2.14). All steps are integer::
+
+    n    = NV · STR                                   Q.8
+    S    = Σ w²                                       nine raw coefficients
+    s9   = max(256·S − 9·n, 0)                        9·(m − n), Q.8
+    y2s  = (y2 · PS) >>> 14
+    P    = y1² + y2s²
+    if s9 = 0 or P = 0: y1' = 0
+    es   = max(0, bitlen(s9) − 16);  ms = s9 >> es
+    ep   = max(0, bitlen(P)  − 16);  mp = P  >> ep
+    M    = ms · mp;  E = es + ep
+    if E is odd: M = M >> 1;  E = E + 1
+    Q    = isqrt(M)                                   floor, at most 16 bits
+    U    = n · 21284                                  3·√3/16 in Q0.16
+    rho  = min(4096, (U >> (4 + E/2)) / Q)            floor division
+    y1'  = (y1 · (4096 − rho) + 2048) >>> 12
+
+This is g = max(0, 1 − √3·n/√(s·(y1² + y2²))) with s = max(m − n, 0) and m the
+window mean of squares, with the product normalized by an even shift to a
+32-bit mantissa before the square root and the shift undone in the divide.
+The square root takes one result bit a stage and the divide one quotient bit a
+stage, both fully pipelined. The stored shrunk value is
+``sat11((y1' + 2) >>> 2)`` at levels 1 and 2 and ``sat16(y1')`` at level 3,
+and the inverse reads it back as ``4·q`` at levels 1 and 2.
+
+The nine noise variances are reset defaults of ring registers, computed by the
+reference model from the 5/3 filter norms at a stabilized noise of 4 LSB. The
+parent scale of each level-one and level-two subband is sqrt(n_child/n_parent)
+of the defaults, in Q2.14. Each level has a strength, 1.0 at reset.
+
+Inverse transform and destabilizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level rebuilds its LL input from the rebuilt LL of the coarser level (LL3
+at level 3) and its three shrunk subbands, along columns and then along rows::
+
+    x[2n]   = s[n] − ((d[n−1] + d[n] + 2) >>> 2)     d[−1] = d[0]
+    x[2n+1] = d[n] + ((x[2n] + x[2n+2]) >>> 1)       x[2N] = x[2N−2]
+
+With a gain of one everywhere the transform is exact. The destabilizer then
+computes, for plane p of the frame::
+
+    zc = min(max(z_rebuilt, 0), 4095)
+    x  = min(max(((C_p · zc²) >> 16) + D_p, 0), 65535)   C_p unsigned 24 bits, D_p signed 32 bits
+
+C = 2^22/A and D = −B·2^8/A invert the stabilizer algebraically; the reset
+values are C = 1024 and D = 0.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Arithmetic inside every unit is wide enough never to wrap (18 bits signed in
+the lifting, exact products in the shrinkage). Every write to a store
+saturates to the store's format. The reference model fixes these formats,
+shows that no intermediate value wraps for any register setting, and reports
+the output error of the stored formats against an unquantized reference.
+
+.. list-table:: Stored formats
+   :header-rows: 1
+
+   * - Content
+     - Format
+     - Per word
+     - Note
+   * - Level-1 lifting rows
+     - 16-bit signed
+     - 8
+     - exact; values stay within 15 bits
+   * - Level-1 raw details
+     - 14-bit signed
+     - 9
+     - exact for any 12-bit z (at most ±8190)
+   * - Level-1 and level-2 shrunk details
+     - 11-bit signed, LSB = 4
+     - 11
+     - saturates beyond ±4092
+   * - Level-2 and level-3 lifting rows, raw details, LL3
+     - 16-bit signed
+     - 8
+     - saturating
+   * - Level-3 shrunk details
+     - 16-bit signed
+     - 8
+     - saturating
+   * - Inverse state rows, rebuilt LL1 and LL2 rows
+     - 14-bit signed
+     - 9
+     - saturating
+
+A coefficient c of a row is packed at word c / k and bit offset
+``(c mod k)·width``, where k is the count per word.
+
+Schedule
+--------
+
+The block is line-synchronous. A slot is one input line time, W/2 cycles. Slot
+0 of a frame begins with its first beat. Every stage works on at most one job
+of each frame in each slot, at a fixed offset from slot 0, so the output timing
+depends only on the time of the frame start. K1 = H/2, K2 = H/4 and K3 = H/8
+are the row counts of the three levels.
+
+.. list-table:: Slot table (slots counted from the frame's slot 0)
+   :header-rows: 1
+
+   * - Stage
+     - Job
+     - Slot
+   * - Input, stabilizer, level-1 lifting
+     - input row r (0 ≤ r < H)
+     - r
+   * - Level-1 lifting output
+     - L1 row k, all four subbands, LL1 streamed to level 2
+     - 2k + 2 (row K1−1 at H, mirrored)
+   * - Level-2 lifting output
+     - L2 row j, LL2 streamed to level 3
+     - 4j + 6 (row K2−1 at H + 2, mirrored)
+   * - Level-3 lifting output
+     - L3 row i
+     - 8i + 14 (row K3−1 at H + 6, mirrored)
+   * - Level-1 shrinkage (three units)
+     - L1 row k, one orientation a unit
+     - 2k + 7
+   * - Shared shrinkage
+     - L2 row j: LH, HL, HH in sub-jobs of W/4 cycles
+     - 4j + 16 for even j, 4j + 14 for odd j
+   * - Shared shrinkage
+     - L3 row i: LH, HL, HH in sub-jobs of W/8 cycles
+     - 8i + 23
+   * - Level-3 inverse
+     - step n: LL2 rows 2n−1 and 2n (n = 0 gives row 0, n = K3 gives row
+       2K3−1)
+     - 8n + 24
+   * - Level-2 inverse
+     - step m: LL1 rows 2m−1 and 2m
+     - 4m + 29
+   * - Level-1 inverse, destabilizer, output
+     - output row p
+     - p + 33
+
+A row written in slot t may be read from slot t + 1 when the reader takes it at
+the writer's rate or slower; the pipeline of every writer ends within 192
+cycles of the end of its slot, which is less than the shortest slot. Frames
+may follow each other with no gap. Where the last job of one frame and the
+first job of the next fall in the same slot (the mirrored lifting step and the
+next frame's first row, the last and first inverse steps), the stage performs
+both in that slot: the finishing frame's job reads the rows and the starting
+frame's job writes them, word by word, read before write.
+
+The level-1 inverse computes an odd output row 2n+1 together with the even row
+x[2n+2], emits the odd row and keeps the even row in its state row, which it
+emits in the next slot. Output row 0 is computed and emitted in its own slot.
+
+Latency
+~~~~~~~
+
+Output row p leaves in slot p + 33, beat b of a row at cycle 96 + 2b of its
+slot. The latency from the first input beat of a frame to its first output
+beat is therefore::
+
+    LATENCY = 33 · W/2 + 96 cycles          33,888 cycles at W = 2048
+
+within the limit of 48 lines plus 96 cycles (49,248 cycles at W = 2048). A
+frame of H lines leaves H·W/4 beats, one every other cycle, with no gap.
+
+Memory map
+----------
+
+All 36 macros are ``fakeram_256x128``: single port, 256 words of 128 bits, read
+data registered at the macro, every access a full word. The map below is for W
+= 2048. A narrower frame uses the same row bases with fewer words a row. Rows
+live in rings: the ring position of row k of a frame is
+``(base_f + k) mod R``, where ``base_f`` follows on from the previous frame's
+last row.
+
+.. list-table:: Macro map
+   :header-rows: 1
+
+   * - Macros
+     - Content
+     - Rows (ring size R) × words a row
+     - Words used
+   * - N0
+     - level-1 lifting, even row (L and H halves)
+     - 1 × 256
+     - 256
+   * - N1
+     - level-1 lifting, odd row
+     - 1 × 256
+     - 256
+   * - N2–N8, N9–N15, N16–N22
+     - LH1, HL1, HH1: raw rows, then shrunk rows, one address space of seven
+       macros for each orientation
+     - raw 4 × 114, shrunk 14 × 94
+     - 1,772 each
+   * - N23
+     - level-2 lifting, even and odd rows
+     - 2 × 128
+     - 256
+   * - S0, S2, S4
+     - LH2, HL2, HH2 raw rows
+     - 4 × 64
+     - 256 each
+   * - S1, S3, S5
+     - LH2, HL2, HH2 shrunk rows
+     - 5 × 47
+     - 235 each
+   * - S6
+     - level-3 lifting rows, LL3 rows, level-3 inverse state
+     - 2 × 64, 2 × 32, 1 × 57
+     - 249
+   * - S7–S8
+     - LH3, HL3, HH3 raw and shrunk rows
+     - raw 3 × 3 × 32, shrunk 3 × 2 × 32
+     - 480
+   * - S9
+     - level-1 inverse state row
+     - 1 × 228
+     - 228
+   * - S10
+     - rebuilt LL1 rows
+     - 2 × 114
+     - 228
+   * - S11
+     - level-2 inverse state row, rebuilt LL2 rows
+     - 1 × 114, 2 × 57
+     - 228
+
+That uses 8,962 of the 9,216 words. The 24 north macros hold level one and the
+level-two lifting rows. The twelve south macros hold the level-two raw and
+shrunk rows, level three and the inverse lines. The level-two details sit in
+the south field, not the north, because the level-one shrunk rows (the inverse
+path's alignment storage) need 21 of the 24 north macros. This puts the
+parent-child path of level one between the fields, as the floorplan plans.
+
+Row lifetimes follow from the slot table. A level-1 raw row k is written in
+slot 2k+2 and last read by the window of row k+1 in slot 2k+9. A level-1
+shrunk row k is written in slot 2k+7 and last read for output row 2k+1 in slot
+2k+34, so row k+14 (written in slot 2k+35) may take its place. A level-2
+shrunk row j is last read by inverse step j+1 in slot 4j+33, and row j+5 is
+written in slot 4j+34 or later. The reference model checks every ring over two
+back-to-back full frames, and every store asserts in simulation that a live
+row is never overwritten.
+
+Each store serves its streams (a row being written or read in column order).
+A read stream fetches ahead into a two-word buffer and a write stream packs
+into one. Each macro grants one access a cycle, round robin among the streams
+whose current word it holds. With at most sixteen streams a macro, every stream
+is served within sixteen cycles, so a stream can take up to one word in eight
+cycles without a stall, and a read stream is ready 32 cycles after its start.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - SDC name
+     - Period
+   * - Core
+     - ``clk``
+     - ``core_clk``
+     - 714 ps (1.4 GHz)
+   * - Register ring
+     - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns, asynchronous to the core
+
+The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and both
+clocks run at 10 ns under the same names. Setup uncertainty is 21 ps and hold
+uncertainty 8 ps in every mode. Timing is signed off at SS (0.63 V, 100 °C),
+hold also at FF, with a 5% OCV derate.
+
+The resets ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. Each is
+synchronized on both edges by ``wdn_reset_sync`` (three flops, no asynchronous
+clear), so its assertion and release reach every synchronous-reset flop on one
+clock edge as an ordinary timed path and a reset cuts a transfer without
+altering it. Core flops use synchronous reset because the ASAP7 scan flops have
+no asynchronous reset.
+
+* A core reset alone stops the output within three core cycles of ``rst_n``
+  falling, on a beat boundary, drops every frame in flight and keeps the
+  ring's registers. While it lasts ``s_axis`` accepts nothing.
+* A ring reset alone returns the staging and committed registers to their
+  defaults, ignores ``ring_in`` while it lasts, and leaves frames in flight on
+  the contexts they started with.
+* After either reset ends the whole committed bank is copied to the core
+  shadow, and no frame start is accepted until that copy has landed.
+* Every handshake between the domains is four-phase and level-based, so it
+  returns to idle when either side alone is reset.
+
+The minimum reset lengths are 8 core cycles for ``rst_n`` and 4 ring cycles for
+``ring_rst_n``, with the clock running. The copy after a reset lands within 12
+ring cycles plus 12 core cycles of the later reset's end.
+
+Configuration
+-------------
+
+Parameter writes go to staging registers. A commit write moves a whole set
+(plane 0, plane 1, or the shared set of frame size, noise variances, strengths
+and parent scales) from staging to the committed bank in one ring cycle, and a
+transfer then copies the committed bank to the core shadow. A frame uses the
+shadow as it stands at its start, so it never runs on half of an update. The
+shared set takes effect at the next frame start of either plane.
+
+Scan
+----
+
+Scan uses 16 chains with the ports ``scan_in[15:0]``, ``scan_out[15:0]`` and
+``scan_en``. Chains 0 to 14 hold core-clock flops and chain 15 the ring-clock
+flops. Scan flops replace plain flops after the floorplan and are stitched by
+location after global placement. No chain ends on a synchronizer's first stage.
+The ICG in ``wdn_clock_gate`` takes ``scan_en`` as its test enable.
+``scan_en`` gets a buffer tree.
+
+Floorplan
+---------
+
+The outline is a 3:1 rectangle at 61% starting utilization, counting cells and
+macros. The first synthesis replaces the estimate of about 570 by 190 µm. The
+level-one field (N0 to N23) runs along the north edge from west to east in
+back-to-back pairs, R0 and MY, so that every pin edge faces a channel. The
+south field stands in the middle third of the south edge, in two groups of six
+(S0 to S5 west and S6 to S11 east) with the clock entry between them, so that
+the west and east ends keep the full core height for the entry and exit logic.
+Pixel and ring inputs are on the west edge, outputs on the east edge, clocks,
+resets and scan on the south edge.
+
+The stabilizer and level-one lifting sit at the west end under N0 and N1, the
+level-one shrinkage units along the spine under their orientation's macros,
+the shared unit between the south groups, and the inverse path, destabilizer
+and output stage at the east end. The level-one parent path runs from the
+level-two raw macros in the south field through the shrinkage units to the
+level-one stores in the north field. It gets a register at each macro edge and
+one more stage across the spine.
+
+Layout rules
+------------
+
+.. list-table:: Product layout rules
+   :header-rows: 1
+
+   * - Rule
+     - Implementation
+   * - Clock trunks, from the root to the last buffer before the flops, on M6
+       and M7 apart from pin access
+     - Layer range M6 to M7 on every non-leaf clock net, and a balanced H-tree
+       on M6 and M7 from the clock pin at mid-south to its taps
+   * - One site of padding per side on every cell with five or more signal
+       pins, scan flops included
+     - Placement padding by master, from the LEF's signal pin counts, before
+       every legalization
+   * - Every fourth M6 and M7 track empty
+     - Tracks with index 3 mod 4 from the die origin are removed from the
+       routing grid and blocked, and the power grid keeps off them
+
+Signals route on M1 to M7. M8 and M9 carry power only, and the block's supply
+pins are its M9 straps. Static IR drop is within 3% per rail, counting 2.0 mW
+per macro. The rule audit of the routed database counts clock-trunk wire off
+M6 and M7, padded cells without their padding and block shapes on reserved
+tracks, and each count must be zero.
+
+Timing budget
+-------------
+
+At 714 ps the scan flop's clock to Q (about 90 ps in RVT at SS), its setup
+(about 38 ps), 21 ps of uncertainty, skew and the 5% derate leave about 460 ps
+of logic and wire for each register-to-register path at SS, about twelve RVT
+gate levels. The square root and the divide take one bit a stage. SRAM timing
+is a typical-only view with a 10% derate: clock to read data 218 ps, setup and
+hold 50 ps. Read data is registered at the macro's pin edge with no logic in
+front. The SRAM clock pins are taken from the tree about 30 ps ahead of the
+register leaves, which meets hold on the SRAM inputs without buffers, and they
+are kept out of the flop skew figure. Placed timing at SS must be within 36 ps
+of the period before routing starts.
