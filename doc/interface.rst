@@ -114,7 +114,8 @@ of these ends its input early: ``s_axis_tvalid`` 0 on a beat cycle, a beat on
 the cycle between two beat cycles, TUSER 1 on any beat but the first, TLAST 0
 on the last beat of a line, or TLAST 1 on another beat. The first such error
 increments the input error counter and sets its flag, and every later pixel of
-that frame is taken as 0 at the normal cadence. Beats are then ignored until
+that frame is taken as 0 at the normal cadence, from the beat at which the
+error is found (for a beat off the cadence, from the next regular beat). Beats are then ignored until
 the frame's last beat cycle has passed. A TUSER inside a frame never starts a
 frame.
 
@@ -141,8 +142,9 @@ and a data flit with ``first`` = 0.
      - register address
 
 The node's own number is the top-level parameter ``NODE_ID`` (reset value 1).
-Every flit leaves ``ring_out`` exactly two ring cycles after it entered
-``ring_in``. A request addressed to this node is answered in place: its header
+A flit sampled from ``ring_in`` on a ring clock edge is driven on ``ring_out``
+from the second edge after it, so the next node samples it three edges after
+this node did. A request addressed to this node is answered in place: its header
 leaves with the response bit set, and its data flit carries the read data (for
 a read) or the data written (for a write). Responses and packets for other
 nodes pass unchanged. A header that is not followed by a data flit in the next
@@ -262,12 +264,12 @@ return 0.
      - model
      - Parent scale of subband i (0 to 5: L1 LH to L2 HH), unsigned Q2.14,
        bits 15:0.
-   * - 0x040 to 0x0FF, with bit 6 set
+   * - staging address + 0x040
      - committed copies
      - R
      - as staging
-     - The committed bank, at the staging address plus 0x040 (plane sets) or
-       plus 0x040 from 0x080 (shared set at 0x0C0 and up).
+     - The committed bank: CONTROL at 0x041, plane p at 0x050 + 0x10·p and
+       up, the shared set at 0x0C0 and up.
 
 Unused bits of a register read 0 and a write ignores them. The reset values
 marked "model" are in the register table of the reference model, and the RTL's
@@ -297,14 +299,17 @@ Where requests meet
      - No effect on any frame until committed.
    * - Commit while frames run
      - Frames that started before the copy landed keep their set; frames that
-       start after use the new one. The copy lands within 4 ring cycles plus 4
-       core cycles of the commit's data flit, or after the transfer in
-       progress when there is one.
+       start after use the new one. The copy lands within 3 ring cycles plus 3
+       core cycles of the edge that samples the commit's data flit, or within
+       8 ring cycles plus 9 core cycles when a transfer is in progress.
    * - Two commits of the same set before the first copy lands
      - The second is held until the first transfer ends, then sent; a frame
        gets the first or the second set, never a mix.
    * - Commit and parameter write to the same register in one packet stream
-     - Flits act in arrival order.
+     - Flits act in arrival order. A commit updates the committed bank at
+       once; a transfer copies the bank into its own holding register when it
+       starts, so a later commit or write never changes a transfer in
+       progress.
    * - Core reset alone
      - Output stops within three cycles on a beat boundary; frames in flight
        are lost; the ring keeps its registers; after the reset the committed
@@ -318,7 +323,9 @@ Where requests meet
    * - Beat in the first cycle after a core reset ends
      - Ignored: no frame is accepted until the copy has landed.
    * - Flit in the first cycle after a ring reset ends
-     - Taken if it is a header, discarded otherwise.
+     - Taken if it is a header, discarded otherwise. The first cycle after a
+       reset is counted from the release of the synchronized reset, three
+       cycles of its clock after the pin rises.
    * - Read of a counter while it changes
-     - The value of a snapshot taken at most 16 core cycles plus 8 ring cycles
+     - The value of a snapshot taken at most 9 ring cycles plus 6 core cycles
        earlier.

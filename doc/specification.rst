@@ -91,7 +91,7 @@ For each pixel x (unsigned 16 bits) of a frame of plane p::
 
 A generalized Anscombe transform with gain α (DN per electron), offset g and
 read noise σ (DN) and z scaled to a noise standard deviation of 4 LSB uses
-A = 16384/α and B = 64·(3α/8 + σ²/α − g). The reset values are those of α = 1,
+A = 16384/α and B = 64·(3/8 + σ²/α² − g/α). The reset values are those of α = 1,
 σ = 0 and g = 0: A = 16384 and B = 24. The transform is defined for registers
 whose z stays within 12 bits, which the clamp enforces for any setting.
 
@@ -163,7 +163,7 @@ computes, for plane p of the frame::
     zc = min(max(z_rebuilt, 0), 4095)
     x  = min(max(((C_p · zc²) >> 16) + D_p, 0), 65535)   C_p unsigned 24 bits, D_p signed 32 bits
 
-C = 2^22/A and D = −B·2^8/A invert the stabilizer algebraically; the reset
+C = 2^24/A and D = −B·2^8/A invert the stabilizer algebraically; the reset
 values are C = 1024 and D = 0.
 
 Number formats
@@ -193,7 +193,7 @@ the output error of the stored formats against an unquantized reference.
    * - Level-1 and level-2 shrunk details
      - 11-bit signed, LSB = 4
      - 11
-     - saturates beyond ±4092
+     - reads back −4096 to 4092
    * - Level-2 and level-3 lifting rows, raw details, LL3
      - 16-bit signed
      - 8
@@ -209,6 +209,16 @@ the output error of the stored formats against an unquantized reference.
 
 A coefficient c of a row is packed at word c / k and bit offset
 ``(c mod k)·width``, where k is the count per word.
+
+Every store saturates to the two's-complement range of its width. The forward
+column step takes x[2n] and x[2n+1] from the lifting rows and x[2n+2] from the
+arriving row, and d[n−1] from the raw store, except at n = 0, where the
+arriving d[0] is used twice. LL1 and LL2 pass to the next level unsaturated.
+For 12-bit z no forward store saturates, so none of these choices changes a
+result. In every inverse level each even row is saturated to 14 bits as soon
+as it is computed, and that value serves its own output and both odd
+neighbours. The level-1 inverse state row holds the column-step row (L and H
+halves), not output pixels.
 
 Schedule
 --------
@@ -253,6 +263,9 @@ are the row counts of the three levels.
    * - Level-2 inverse
      - step m: LL1 rows 2m−1 and 2m
      - 4m + 29
+   * - Level-1 inverse
+     - x[0] into the state row (row 0 only)
+     - 32
    * - Level-1 inverse, destabilizer, output
      - output row p
      - p + 33
@@ -268,7 +281,11 @@ frame's job writes them, word by word, read before write.
 
 The level-1 inverse computes an odd output row 2n+1 together with the even row
 x[2n+2], emits the odd row and keeps the even row in its state row, which it
-emits in the next slot. Output row 0 is computed and emitted in its own slot.
+emits in the next slot. Row 0 is computed into the state row in slot 32 and
+emitted from it in slot 33 like every other even row, because level-2 inverse
+step 1 overwrites rebuilt LL1 row 0 in slot 33. With frames back to back this
+is one more merged step: the finishing frame's last odd row and the next
+frame's row 0 share slot H + 32.
 
 Latency
 ~~~~~~~
@@ -345,7 +362,7 @@ last row.
      - 1 × 114, 2 × 57
      - 228
 
-That uses 8,962 of the 9,216 words. The 24 north macros hold level one and the
+That uses 8,970 of the 9,216 words. The 24 north macros hold level one and the
 level-two lifting rows. The twelve south macros hold the level-two raw and
 shrunk rows, level three and the inverse lines. The level-two details sit in
 the south field, not the north, because the level-one shrunk rows (the inverse
@@ -411,8 +428,14 @@ no asynchronous reset.
   returns to idle when either side alone is reset.
 
 The minimum reset lengths are 8 core cycles for ``rst_n`` and 4 ring cycles for
-``ring_rst_n``, with the clock running. The copy after a reset lands within 12
-ring cycles plus 12 core cycles of the later reset's end.
+``ring_rst_n``, with the clock running. Both include the three cycles of the
+reset synchronizer. The copy after a ring reset lands within 1 ring cycle plus
+3 core cycles of its synchronized release, and after a core reset within 3
+ring cycles plus 3 core cycles of the reset's start and at least 2 core cycles
+after its end. From three core cycles after a ring reset takes effect until
+its copy has landed, no frame start is accepted. The status side of the
+crossing waits 63 core cycles after a core reset before its first snapshot,
+which assumes that 64 core periods exceed three ring periods.
 
 Configuration
 -------------
