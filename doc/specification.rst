@@ -271,8 +271,11 @@ are the row counts of the three levels.
      - p + 33
 
 A row written in slot t may be read from slot t + 1 when the reader takes it at
-the writer's rate or slower; the pipeline of every writer ends within 192
-cycles of the end of its slot, which is less than the shortest slot. Frames
+the writer's rate or slower. Every job starts its store reads at its own slot
+start, and column 0 of a read stream is valid 32 cycles after the cycle of its
+start; a row of N columns takes N − 1 pops. The shared shrinkage unit's third
+level-two sub-job ends about W/4 + 82 cycles into the next slot, which is
+safe because its rows are first read by the level-two inverse in slot 4j+33. Frames
 may follow each other with no gap. Where the last job of one frame and the
 first job of the next fall in the same slot (the mirrored lifting step and the
 next frame's first row, the last and first inverse steps), the stage performs
