@@ -1,0 +1,22 @@
+#!/bin/sh
+# Usage: run.sh [build folder] [vectors.py options]. Runs the lifting testbench against the model.
+# WIDTH, HEIGHT and FRAMES set the frame size and count.
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${1:-$root/build/unit/lifting}
+[ $# -gt 0 ] && shift
+mkdir -p "$build"
+
+width=${WIDTH:-1024}
+height=${HEIGHT:-32}
+frames=${FRAMES:-3}
+python3 "$here/vectors.py" "$build/vectors" --width "$width" --height "$height" --frames "$frames" "$@"
+
+cd "$root"
+verilator --binary --timing --assert -j 2 -Wno-fatal \
+  --top-module tb_lifting -Mdir "$build/obj" -f "$here/files.f" \
+  > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+
+"$build/obj/Vtb_lifting" +vectors="$build/vectors" +width="$width" +height="$height" +frames="$frames"
