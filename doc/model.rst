@@ -474,7 +474,7 @@ of macros holds more than 256 words a macro, and how many frames are in flight.
 The run covers W = 2048 with H = 32 (two frames with g from 0 to 40, three
 frames with 121 gap patterns) and H = 2048 (two and three frames with g of 0,
 1, 7 and 40). With the schedule as adopted below, every check passes. The map
-uses 8,970 of 9,216 words, and at most three frames are in flight (at H = 32).
+uses 9,061 of 9,216 words, and at most three frames are in flight (at H = 32).
 
 .. list-table:: Ring sizes
    :header-rows: 1
@@ -607,4 +607,4 @@ Faults found in the specification:
   for gain α, read noise σ and offset g is B = 64·(3/8 + σ²/α² − g/α). The
   written form equals this only at α = 1. ``wdn.stabilizer.plane_constants``
   gives all four registers.
-* The macro map uses 8,970 words, not 8,962.
+* The macro map uses 9,061 words; the inverse state rows and rebuilt LL rows are packed eight a word.

@@ -204,11 +204,14 @@ the output error of the stored formats against an unquantized reference.
      - saturating
    * - Inverse state rows, rebuilt LL1 and LL2 rows
      - 14-bit signed
-     - 9
+     - 8
      - saturating
 
 A coefficient c of a row is packed at word c / k and bit offset
-``(c mod k)·width``, where k is the count per word.
+``(c mod k)·width``, where k is the count per word. The lifting rows of every
+level and the inverse state rows hold the L and H halves of a row side by side:
+column c of both halves forms a pair at word c / 4, with L[c] at bit offset
+``(c mod 4)·2·width`` and H[c] directly above it.
 
 Every store saturates to the two's-complement range of its width. The forward
 column step takes x[2n] and x[2n+1] from the lifting rows and x[2n+2] from the
@@ -346,26 +349,26 @@ last row.
      - 235 each
    * - S6
      - level-3 lifting rows, LL3 rows, level-3 inverse state
-     - 2 × 64, 2 × 32, 1 × 57
-     - 249
+     - 2 × 64, 2 × 32, 1 × 64
+     - 256
    * - S7–S8
      - LH3, HL3, HH3 raw and shrunk rows
      - raw 3 × 3 × 32, shrunk 3 × 2 × 32
      - 480
    * - S9
      - level-1 inverse state row
-     - 1 × 228
-     - 228
+     - 1 × 256
+     - 256
    * - S10
      - rebuilt LL1 rows
-     - 2 × 114
-     - 228
+     - 2 × 128
+     - 256
    * - S11
      - level-2 inverse state row, rebuilt LL2 rows
-     - 1 × 114, 2 × 57
-     - 228
+     - 1 × 128, 2 × 64
+     - 256
 
-That uses 8,970 of the 9,216 words. The 24 north macros hold level one and the
+That uses 9,061 of the 9,216 words. The 24 north macros hold level one and the
 level-two lifting rows. The twelve south macros hold the level-two raw and
 shrunk rows, level three and the inverse lines. The level-two details sit in
 the south field, not the north, because the level-one shrunk rows (the inverse

@@ -6,8 +6,8 @@ from wdn.schedule import (check_rings, check_shared_unit, check_stages, frame_st
 
 MAP_WORDS = {"L1 lift even": 256, "LH1 raw": 114, "LH1 shrunk": 94, "L2 lift even": 128,
              "LH2 raw": 64, "LH2 shrunk": 47, "L3 lift even": 64, "LL3": 32,
-             "L3 inverse state": 57, "LH3 raw": 32, "LH3 shrunk": 32, "L1 inverse state": 228,
-             "LL1 rebuilt": 114, "L2 inverse state": 114, "LL2 rebuilt": 57}
+             "L3 inverse state": 64, "LH3 raw": 32, "LH3 shrunk": 32, "L1 inverse state": 256,
+             "LL1 rebuilt": 128, "L2 inverse state": 128, "LL2 rebuilt": 64}
 
 
 def test_map_words():
@@ -17,7 +17,7 @@ def test_map_words():
         assert rings[name].words_per_row == words
     for group in groups:
         assert sum(ring.words for ring in group.rings) <= MACRO_WORDS * group.count
-    assert sum(ring.words for ring in rings.values()) == 8970
+    assert sum(ring.words for ring in rings.values()) == 9061
 
 
 def test_lifetimes_short_frames():

@@ -57,10 +57,11 @@ class StoreFormat:
     bits: int
     lsb: int = 1
     rounding: bool = False
+    packing: int = 0
 
     @property
     def per_word(self):
-        return WORD_BITS // self.bits
+        return self.packing or WORD_BITS // self.bits
 
     def words(self, count):
         return -(-count // self.per_word)
@@ -92,8 +93,9 @@ L23_RAW = StoreFormat("level-2 and level-3 raw details", 16)
 LL3 = StoreFormat("LL3 rows", 16)
 SHRUNK_L12 = StoreFormat("level-1 and level-2 shrunk details", 11, lsb=4, rounding=True)
 SHRUNK_L3 = StoreFormat("level-3 shrunk details", 16)
-INVERSE_STATE = StoreFormat("inverse state rows", 14)
-LL_REBUILT = StoreFormat("rebuilt LL1 and LL2 rows", 14)
+# eight a word, so that every line-store stream repeats every 32 cycles
+INVERSE_STATE = StoreFormat("inverse state rows", 14, packing=8)
+LL_REBUILT = StoreFormat("rebuilt LL1 and LL2 rows", 14, packing=8)
 
 LIFT_ROWS = {1: L1_LIFT, 2: L23_LIFT, 3: L23_LIFT}
 RAW = {1: L1_RAW, 2: L23_RAW, 3: L23_RAW}
