@@ -352,7 +352,9 @@ last row.
      - 2 × 64, 2 × 32, 1 × 64
      - 256
    * - S7–S8
-     - LH3, HL3, HH3 raw and shrunk rows
+     - LH3, HL3, HH3 raw and shrunk rows. S7 holds raw LH from word 0, raw
+       HH from word 96 and shrunk HL from word 192. S8 holds raw HL from
+       word 0, shrunk LH from word 96 and shrunk HH from word 160.
      - raw 3 × 3 × 32, shrunk 3 × 2 × 32
      - 480
    * - S9
@@ -384,12 +386,20 @@ written in slot 4j+34 or later. The reference model checks every ring over two
 back-to-back full frames, and every store asserts in simulation that a live
 row is never overwritten.
 
-Each store serves its streams (a row being written or read in column order).
-A read stream fetches ahead into a two-word buffer and a write stream packs
-into one. Each macro grants one access a cycle, round robin among the streams
-whose current word it holds. With at most sixteen streams a macro, every stream
-is served within sixteen cycles, so a stream can take up to one word in eight
-cycles without a stall, and a read stream is ready 32 cycles after its start.
+Each store serves its streams (a row being written or read in column order)
+from stream engines. A read engine holds the word being shifted out and one
+word fetched ahead, and a write engine packs one word while the previous full
+word waits for its macro. Each macro grants one access a cycle, to writes
+first, then to reads at one coefficient a cycle, then to slower reads, round
+robin within each class, and a read stream is ready 32 cycles after its start.
+
+At levels two and three the shared shrinkage unit works on one orientation at
+a time. Its window ports share one engine for each window row, its level-three
+parent ports share one engine, and its LH and HH shrunk write ports share one.
+Ports of one engine that start in the same cycle must name the same row and
+are read in the order LH, HL, HH, each taking its column 0 in any cycle after
+the previous port's last column. A store asserts in simulation that two ports
+never use one engine at once.
 
 Clocks and resets
 -----------------

@@ -47,7 +47,7 @@ module wdn_detail_store
   output logic [2:0][1:0][15:0]       inv_rd_data
 );
 
-  // streams in this order: raw_wr 0-2, shrunk_wr 3-5, dprev_rd 6-7,
+  // port streams in this order: raw_wr 0-2, shrunk_wr 3-5, dprev_rd 6-7,
   // win_rd 8-16, parent_rd 17-19, inv_rd 20-25. Rings are raw LH, HL, HH
   // (0-2) and shrunk LH, HL, HH (3-5).
   localparam int STREAMS = 26;
@@ -114,48 +114,145 @@ module wdn_detail_store
     return ring_first_macro(r) + (ring_offset(r) + ring_rows(r) * ring_row_words(r) - 1) / 256;
   endfunction
 
-  function automatic bit reaches(input int m, input int s);
-    int r;
-    r = stream_ring(s);
-    if (r < 0) return 1'b0;
-    return (m >= ring_first_macro(r)) && (m <= ring_last_macro(r));
+
+  // engines, writes first. From level 2 on the shared shrinkage unit serves
+  // one orientation at a time, so its window ports share three engines (one
+  // for each window row), its parent ports at level 3 share one, and its
+  // shrunk writes alternate between two, because the write tail of one
+  // sub-job overlaps the start of the next.
+  function automatic int group_key(input int s);
+    if (stream_ring(s) < 0) return -1;
+    if (LEVEL > 1 && s >= 3 && s < 6) return 100 + ((s == 4) ? 1 : 0);
+    if (LEVEL > 1 && s >= 8 && s < 17) return 200 + (s - 8) % 3;
+    if (LEVEL == 3 && s >= 17 && s < 20) return 300;
+    return s;
+  endfunction
+
+  // engine and lane of every port, numbered in port order
+  function automatic logic [STREAMS-1:0][15:0] engine_table();
+    logic [STREAMS-1:0][15:0] table_value;
+    int first;
+    int lane;
+    int count;
+    count = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      table_value[s] = 16'hffff;
+      first = -1;
+      lane = 0;
+      if (group_key(s) < 0) continue;
+      for (int t = 0; t < s; t++) begin
+        if (group_key(t) == group_key(s)) begin
+          if (first < 0) first = t;
+          lane++;
+        end
+      end
+      if (first < 0) begin
+        table_value[s] = {8'd0, 8'(count)};
+        count++;
+      end else begin
+        table_value[s] = {8'(lane), table_value[first][7:0]};
+      end
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [STREAMS-1:0][15:0] ENGINE_TABLE = engine_table();
+
+  function automatic int engine_of(input int s);
+    return (ENGINE_TABLE[s] == 16'hffff) ? -1 : int'(ENGINE_TABLE[s][7:0]);
+  endfunction
+
+  function automatic int lane_of(input int s);
+    return int'(ENGINE_TABLE[s][15:8]);
+  endfunction
+
+  function automatic int engine_count();
+    int count;
+    count = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (engine_of(s) >= count) count = engine_of(s) + 1;
+    end
+    return count;
+  endfunction
+
+  function automatic int engine_lanes(input int e);
+    int count;
+    count = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (engine_of(s) == e) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int engine_stream(input int e, input int lane);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (engine_of(s) == e && lane_of(s) == lane) return s;
+    end
+    return 0;
+  endfunction
+
+  localparam int ENGINES = engine_count();
+
+  function automatic int lane_ring(input int e, input int lane);
+    return stream_ring(engine_stream(e, (lane < engine_lanes(e)) ? lane : 0));
+  endfunction
+
+  function automatic logic [2:0][10:0] lane_offsets(input int e);
+    logic [2:0][10:0] offsets;
+    for (int l = 0; l < 3; l++) begin
+      offsets[l] = 11'(ring_offset(lane_ring(e, l)));
+    end
+    return offsets;
+  endfunction
+
+  function automatic bit reaches(input int m, input int e);
+    bit found;
+    found = 1'b0;
+    for (int l = 0; l < engine_lanes(e); l++) begin
+      if (m >= ring_first_macro(lane_ring(e, l)) && m <= ring_last_macro(lane_ring(e, l))) found = 1'b1;
+    end
+    return found;
   endfunction
 
   function automatic int reach_count(input int m);
     int count;
     count = 0;
-    for (int s = 0; s < STREAMS; s++) begin
-      if (reaches(m, s)) count++;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (reaches(m, e)) count++;
     end
     return count;
   endfunction
 
-  function automatic int reach_stream(input int m, input int index);
+  function automatic int reach_engine(input int m, input int index);
     int count;
     count = 0;
-    for (int s = 0; s < STREAMS; s++) begin
-      if (reaches(m, s)) begin
-        if (count == index) return s;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (reaches(m, e)) begin
+        if (count == index) return e;
         count++;
       end
     end
     return 0;
   endfunction
 
-  function automatic logic [STREAMS-1:0][4:0] reach_list(input int m);
-    logic [STREAMS-1:0][4:0] list;
+  function automatic logic [ENGINES-1:0][4:0] reach_list(input int m);
+    logic [ENGINES-1:0][4:0] list;
     list = '0;
     for (int i = 0; i < reach_count(m); i++) begin
-      list[i] = 5'(reach_stream(m, i));
+      list[i] = 5'(reach_engine(m, i));
     end
     return list;
   endfunction
 
-  function automatic logic [STREAMS-1:0] write_mask(input int m);
-    logic [STREAMS-1:0] mask;
+  function automatic bit write_engine(input int e);
+    return engine_stream(e, 0) < 6;
+  endfunction
+
+  function automatic logic [ENGINES-1:0] write_mask(input int m);
+    logic [ENGINES-1:0] mask;
     mask = '0;
     for (int i = 0; i < reach_count(m); i++) begin
-      mask[i] = (reach_stream(m, i) < 6);
+      mask[i] = write_engine(reach_engine(m, i));
     end
     return mask;
   endfunction
@@ -166,29 +263,21 @@ module wdn_detail_store
     return (LEVEL == 1) || (s >= 8 && s < 17);
   endfunction
 
-  function automatic logic [STREAMS-1:0] fast_mask(input int m);
-    logic [STREAMS-1:0] mask;
+  function automatic logic [ENGINES-1:0] fast_mask(input int m);
+    logic [ENGINES-1:0] mask;
     mask = '0;
     for (int i = 0; i < reach_count(m); i++) begin
-      mask[i] = fast_stream(reach_stream(m, i));
+      mask[i] = fast_stream(engine_stream(reach_engine(m, i), 0));
     end
     return mask;
   endfunction
 
-  function automatic logic [STREAMS-1:0] present_mask();
-    logic [STREAMS-1:0] mask;
-    for (int s = 0; s < STREAMS; s++) begin
-      mask[s] = (stream_ring(s) >= 0);
+  function automatic logic [ENGINES-1:0] engine_write_mask();
+    logic [ENGINES-1:0] mask;
+    for (int e = 0; e < ENGINES; e++) begin
+      mask[e] = write_engine(e);
     end
     return mask;
-  endfunction
-
-  function automatic logic [STREAMS-1:0][2:0] ring_table();
-    logic [STREAMS-1:0][2:0] table_value;
-    for (int s = 0; s < STREAMS; s++) begin
-      table_value[s] = 3'((stream_ring(s) < 0) ? 0 : stream_ring(s));
-    end
-    return table_value;
   endfunction
 
   if (LEVEL < 1 || LEVEL > 3) begin : g_level_check
@@ -203,27 +292,39 @@ module wdn_detail_store
   logic [5:0][15:0]            write_value;
   logic [STREAMS-1:6][15:0]    read_value;
 
+  // per port views of the engines, for the testbench
   logic [STREAMS-1:0]          stream_request;
-  logic [STREAMS-1:0][10:0]    stream_address;
-  logic [STREAMS-1:0][4:0]     stream_macro;
-  logic [STREAMS-1:0][127:0]   stream_write_data;
   logic [STREAMS-1:0]          stream_grant;
-  logic [STREAMS-1:0]          stream_deliver;
-  logic [STREAMS-1:0][127:0]   stream_deliver_data;
   logic [STREAMS-1:0]          stream_ready;
-  logic [STREAMS-1:0]          stream_access;
-  logic [STREAMS-1:0][3:0]     stream_position;
-  logic [STREAMS-1:0][6:0]     stream_word;
-  logic [STREAMS-1:0][1:0]     stream_access_frame;
-  logic [STREAMS-1:0][10:0]    stream_access_row;
 
+  logic [ENGINES-1:0]          engine_start;
+  logic [ENGINES-1:0]          engine_request;
+  logic [ENGINES-1:0][10:0]    engine_address;
+  logic [ENGINES-1:0][1:0]     engine_lane;
+  logic [ENGINES-1:0][4:0]     engine_macro;
+  logic [ENGINES-1:0][127:0]   engine_write_data;
+  logic [ENGINES-1:0]          engine_grant;
+  logic [ENGINES-1:0]          engine_deliver;
+  logic [ENGINES-1:0][127:0]   engine_deliver_data;
+  logic [ENGINES-1:0]          engine_ready;
+  logic [ENGINES-1:0]          engine_active;
+  logic [ENGINES-1:0][3:0]     engine_active_position;
+  logic [ENGINES-1:0][6:0]     engine_written_words;
+  logic [ENGINES-1:0]          engine_access;
+  logic [ENGINES-1:0][2:0]     engine_ring;
+  logic [ENGINES-1:0][3:0]     engine_position;
+  logic [ENGINES-1:0][6:0]     engine_word;
+  logic [ENGINES-1:0][1:0]     engine_access_frame;
+  logic [ENGINES-1:0][10:0]    engine_access_row;
+
+  logic [1:0][3:0][3:0]        map_base;
   logic [RINGS-1:0][3:0][3:0]  ring_base;
   logic [RINGS-1:0]            writer_active;
   logic [RINGS-1:0][3:0]       writer_position;
   logic [RINGS-1:0][6:0]       writer_words;
 
-  logic [STREAMS-1:0]          macro_grant [MACROS];
-  logic [STREAMS-1:0]          macro_deliver [MACROS];
+  logic [ENGINES-1:0]          macro_grant [MACROS];
+  logic [ENGINES-1:0]          macro_deliver [MACROS];
   logic [127:0]                macro_data [MACROS];
 
   // port signals to streams
@@ -243,10 +344,11 @@ module wdn_detail_store
   assign parent_rd_data = read_value[19:17];
   assign inv_rd_data = read_value[25:20];
 
-  // frame bases of each ring
-  for (genvar r = 0; r < RINGS; r++) begin : g_ring
+  // frame bases, one map for the raw rings and one for the shrunk rings,
+  // which have the same row counts within each group
+  for (genvar g = 0; g < 2; g++) begin : g_map
     wdn_ring_map #(
-      .RING_ROWS (ring_rows(r)),
+      .RING_ROWS (ring_rows(3 * g)),
       .SHIFT     (LEVEL)
     ) u_map (
       .clk          (clk),
@@ -254,101 +356,174 @@ module wdn_detail_store
       .accept       (frame_bus.accept),
       .accept_index (frame_bus.accept_index),
       .height       (frame_bus.height),
-      .base         (ring_base[r])
+      .base         (map_base[g])
     );
   end
 
-  // stream ports
-  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    localparam int R = (stream_ring(s) < 0) ? 0 : stream_ring(s);
+  for (genvar r = 0; r < RINGS; r++) begin : g_ring
+    assign ring_base[r] = map_base[r / 3];
+  end
 
-    if (stream_ring(s) < 0) begin : g_absent
-      assign stream_request[s] = 1'b0;
-      assign stream_address[s] = '0;
-      assign stream_write_data[s] = '0;
-      assign read_value[s] = '0;
-      assign stream_ready[s] = 1'b0;
-      assign stream_access[s] = 1'b0;
-      assign stream_position[s] = '0;
-      assign stream_word[s] = '0;
-      assign stream_access_frame[s] = '0;
-      assign stream_access_row[s] = '0;
-    end else if (s < 6) begin : g_write
+  // the writer of each ring, for reads of the row being written
+  for (genvar r = 0; r < RINGS; r++) begin : g_writer
+    localparam int E = engine_of(r);
+    localparam int L = lane_of(r);
+
+    assign writer_active[r] = engine_active[E] && (engine_lane[E] == 2'(L));
+    assign writer_position[r] = engine_active_position[E];
+    assign writer_words[r] = engine_written_words[E];
+  end
+
+  // stream engines
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    localparam int LANES = engine_lanes(e);
+    localparam int R = lane_ring(e, 0);
+    localparam logic [2:0][10:0] OFFSETS = lane_offsets(e);
+    localparam logic [2:0][2:0] RING_OF_LANE = {3'(lane_ring(e, 2)), 3'(lane_ring(e, 1)), 3'(lane_ring(e, 0))};
+
+    logic [LANES-1:0]        lane_start;
+    logic [LANES-1:0][1:0]   lane_frame;
+    logic [LANES-1:0][10:0]  lane_row;
+    logic [LANES-1:0]        lane_step;
+    logic [2:0]              ring_now;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign lane_start[l] = stream_start[engine_stream(e, l)];
+      assign lane_frame[l] = stream_frame[engine_stream(e, l)];
+      assign lane_row[l] = stream_row[engine_stream(e, l)];
+      assign lane_step[l] = stream_step[engine_stream(e, l)];
+    end
+
+    assign engine_start[e] = |lane_start;
+    assign ring_now = RING_OF_LANE[engine_lane[e]];
+    assign engine_ring[e] = ring_now;
+
+    if (write_engine(e)) begin : g_write
+      logic [LANES-1:0]        lane_last;
+      logic [LANES-1:0][15:0]  lane_value;
+
+      for (genvar l = 0; l < LANES; l++) begin : g_lane
+        assign lane_last[l] = write_last[engine_stream(e, l)];
+        assign lane_value[l] = write_value[engine_stream(e, l)];
+      end
+
       wdn_store_write_port #(
         .WIDTH       (ring_width(R)),
         .PER_WORD    (ring_per_word(R)),
         .RING_ROWS   (ring_rows(R)),
         .ROW_WORDS   (ring_row_words(R)),
-        .RING_OFFSET (ring_offset(R))
+        .LANES       (LANES),
+        .LANE_OFFSET (OFFSETS)
       ) u_port (
         .clk             (clk),
         .rst_n           (rst_n),
         .ring_base       (ring_base[R]),
-        .start           (stream_start[s]),
-        .frame           (stream_frame[s]),
-        .row             (stream_row[s]),
-        .push            (stream_step[s]),
-        .last            (write_last[s]),
-        .data            (write_value[s]),
-        .request         (stream_request[s]),
-        .request_address (stream_address[s]),
-        .request_data    (stream_write_data[s]),
-        .grant           (stream_grant[s]),
-        .active          (writer_active[R]),
-        .active_position (writer_position[R]),
-        .written_words   (writer_words[R]),
-        .access          (stream_access[s]),
-        .access_position (stream_position[s]),
-        .access_word     (stream_word[s]),
-        .access_frame    (stream_access_frame[s]),
-        .access_row      (stream_access_row[s])
+        .start           (lane_start),
+        .frame           (lane_frame),
+        .row             (lane_row),
+        .push            (lane_step),
+        .last            (lane_last),
+        .data            (lane_value),
+        .request         (engine_request[e]),
+        .request_address (engine_address[e]),
+        .request_data    (engine_write_data[e]),
+        .lane            (engine_lane[e]),
+        .grant           (engine_grant[e]),
+        .active          (engine_active[e]),
+        .active_position (engine_active_position[e]),
+        .written_words   (engine_written_words[e]),
+        .access          (engine_access[e]),
+        .access_position (engine_position[e]),
+        .access_word     (engine_word[e]),
+        .access_frame    (engine_access_frame[e]),
+        .access_row      (engine_access_row[e])
       );
-      assign stream_ready[s] = 1'b0;
+      assign engine_ready[e] = 1'b0;
     end else begin : g_read
+      logic [LANES-1:0][15:0] lane_data;
+
       wdn_store_read_port #(
         .WIDTH       (ring_width(R)),
         .PER_WORD    (ring_per_word(R)),
         .RING_ROWS   (ring_rows(R)),
         .ROW_WORDS   (ring_row_words(R)),
-        .RING_OFFSET (ring_offset(R)),
+        .LANES       (LANES),
+        .LANE_OFFSET (OFFSETS),
         .LEVEL       (LEVEL)
       ) u_port (
         .clk             (clk),
         .rst_n           (rst_n),
         .frame_width     (frame_bus.width),
         .ring_base       (ring_base[R]),
-        .start           (stream_start[s]),
-        .frame           (stream_frame[s]),
-        .row             (stream_row[s]),
-        .pop             (stream_step[s]),
-        .data            (read_value[s]),
-        .request         (stream_request[s]),
-        .request_address (stream_address[s]),
-        .grant           (stream_grant[s]),
-        .deliver         (stream_deliver[s]),
-        .deliver_data    (stream_deliver_data[s]),
-        .writer_active   (writer_active[R]),
-        .writer_position (writer_position[R]),
-        .writer_words    (writer_words[R]),
-        .ready           (stream_ready[s]),
-        .access          (stream_access[s]),
-        .access_position (stream_position[s]),
-        .access_word     (stream_word[s]),
-        .access_frame    (stream_access_frame[s]),
-        .access_row      (stream_access_row[s])
+        .start           (lane_start),
+        .frame           (lane_frame),
+        .row             (lane_row),
+        .pop             (lane_step),
+        .data            (lane_data),
+        .request         (engine_request[e]),
+        .request_address (engine_address[e]),
+        .fetch_lane      (engine_lane[e]),
+        .grant           (engine_grant[e]),
+        .deliver         (engine_deliver[e]),
+        .deliver_data    (engine_deliver_data[e]),
+        .writer_active   (writer_active[ring_now]),
+        .writer_position (writer_position[ring_now]),
+        .writer_words    (writer_words[ring_now]),
+        .ready           (engine_ready[e]),
+        .access          (engine_access[e]),
+        .access_position (engine_position[e]),
+        .access_word     (engine_word[e]),
+        .access_frame    (engine_access_frame[e]),
+        .access_row      (engine_access_row[e])
       );
-      assign stream_write_data[s] = '0;
+
+      for (genvar l = 0; l < LANES; l++) begin : g_data
+        assign read_value[engine_stream(e, l)] = lane_data[l];
+      end
+
+      assign engine_write_data[e] = '0;
+      assign engine_active[e] = 1'b0;
+      assign engine_active_position[e] = '0;
+      assign engine_written_words[e] = '0;
     end
 
-    assign stream_macro[s] = 5'(ring_first_macro(R)) + 5'(stream_address[s][10:8]);
+    // every ring of an engine has the same format, and its first macro and
+    // offset follow the lane
+    always_comb begin
+      engine_macro[e] = 5'(ring_first_macro(R)) + 5'(engine_address[e][10:8]);
+      for (int l = 1; l < LANES; l++) begin
+        if (engine_lane[e] == 2'(l)) begin
+          engine_macro[e] = 5'(ring_first_macro(lane_ring(e, l))) + 5'(engine_address[e][10:8]);
+        end
+      end
+    end
+  end
+
+  // ports that no engine serves
+  for (genvar s = 6; s < STREAMS; s++) begin : g_absent
+    if (stream_ring(s) < 0) begin : g_tie
+      assign read_value[s] = '0;
+    end
+  end
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_view
+    if (stream_ring(s) < 0) begin : g_none
+      assign stream_request[s] = 1'b0;
+      assign stream_grant[s] = 1'b0;
+      assign stream_ready[s] = 1'b0;
+    end else begin : g_some
+      assign stream_request[s] = engine_request[engine_of(s)];
+      assign stream_grant[s] = engine_grant[engine_of(s)];
+      assign stream_ready[s] = engine_ready[engine_of(s)];
+    end
   end
 
   // macros and their channel logic
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     localparam int PORTS = reach_count(m);
-    localparam logic [STREAMS-1:0] WRITE = write_mask(m);
-    localparam logic [STREAMS-1:0] FAST = fast_mask(m);
-    localparam logic [STREAMS-1:0][4:0] LIST = reach_list(m);
+    localparam logic [ENGINES-1:0] WRITE = write_mask(m);
+    localparam logic [ENGINES-1:0] FAST = fast_mask(m);
+    localparam logic [ENGINES-1:0][4:0] LIST = reach_list(m);
 
     logic [PORTS-1:0]        bank_request;
     logic [PORTS-1:0][7:0]   bank_address;
@@ -362,9 +537,9 @@ module wdn_detail_store
     logic [127:0]            rdata;
 
     for (genvar i = 0; i < PORTS; i++) begin : g_port
-      assign bank_request[i] = stream_request[LIST[i]] && (stream_macro[LIST[i]] == 5'(m));
-      assign bank_address[i] = stream_address[LIST[i]][7:0];
-      assign bank_write_data[i] = stream_write_data[LIST[i]];
+      assign bank_request[i] = engine_request[LIST[i]] && (engine_macro[LIST[i]] == 5'(m));
+      assign bank_address[i] = engine_address[LIST[i]][7:0];
+      assign bank_write_data[i] = engine_write_data[LIST[i]];
     end
 
     wdn_store_bank #(
@@ -438,38 +613,37 @@ module wdn_detail_store
     end
   end
 
-  // grants and read data back to the streams
+  // grants and read data back to the engines
   always_comb begin
-    stream_grant = '0;
-    stream_deliver = '0;
-    stream_deliver_data = '0;
-    for (int s = 0; s < STREAMS; s++) begin
+    engine_grant = '0;
+    engine_deliver = '0;
+    engine_deliver_data = '0;
+    for (int e = 0; e < ENGINES; e++) begin
       for (int m = 0; m < MACROS; m++) begin
-        stream_grant[s] = stream_grant[s] | macro_grant[m][s];
-        stream_deliver[s] = stream_deliver[s] | macro_deliver[m][s];
-        stream_deliver_data[s] = stream_deliver_data[s] | (macro_data[m] & {128{macro_deliver[m][s]}});
+        engine_grant[e] = engine_grant[e] | macro_grant[m][e];
+        engine_deliver[e] = engine_deliver[e] | macro_deliver[m][e];
+        engine_deliver_data[e] = engine_deliver_data[e] | (macro_data[m] & {128{macro_deliver[m][e]}});
       end
     end
   end
 
   wdn_store_checker #(
-    .STREAMS (STREAMS),
+    .STREAMS (ENGINES),
     .RINGS   (RINGS),
-    .PRESENT (present_mask()),
-    .WRITE   (STREAMS'(6'h3f)),
-    .RING    (ring_table())
+    .WRITE   (engine_write_mask())
   ) u_checker (
     .clk          (clk),
     .rst_n        (rst_n),
     .accept       (frame_bus.accept),
     .accept_index (frame_bus.accept_index),
-    .start        (stream_start),
-    .ready        (stream_ready),
-    .access       (stream_access),
-    .position     (stream_position),
-    .word         (stream_word),
-    .frame        (stream_access_frame),
-    .row          (stream_access_row)
+    .start        (engine_start),
+    .ready        (engine_ready),
+    .access       (engine_access),
+    .ring         (engine_ring),
+    .position     (engine_position),
+    .word         (engine_word),
+    .frame        (engine_access_frame),
+    .row          (engine_access_row)
   );
 
 endmodule

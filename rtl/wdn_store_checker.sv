@@ -1,9 +1,7 @@
 module wdn_store_checker #(
   parameter int                       STREAMS = 26,
   parameter int                       RINGS   = 6,
-  parameter logic [STREAMS-1:0]       PRESENT = '1,
-  parameter logic [STREAMS-1:0]       WRITE   = '0,
-  parameter logic [STREAMS-1:0][2:0]  RING    = '0
+  parameter logic [STREAMS-1:0]       WRITE   = '0
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -12,6 +10,7 @@ module wdn_store_checker #(
   input  logic [STREAMS-1:0]          start,
   input  logic [STREAMS-1:0]          ready,
   input  logic [STREAMS-1:0]          access,
+  input  logic [STREAMS-1:0][2:0]     ring,
   input  logic [STREAMS-1:0][3:0]     position,
   input  logic [STREAMS-1:0][6:0]     word,
   input  logic [STREAMS-1:0][1:0]     frame,
@@ -47,22 +46,22 @@ module wdn_store_checker #(
         serial_count <= serial_count + 1;
       end
       for (int s = 0; s < STREAMS; s++) begin
-        if (PRESENT[s] && access[s] && !WRITE[s]) begin
-          assert (owner_row[RING[s]][position[s]] == int'(row[s])
-                  && owner_serial[RING[s]][position[s]] == frame_serial[frame[s]])
+        if (access[s] && !WRITE[s]) begin
+          assert (owner_row[ring[s]][position[s]] == int'(row[s])
+                  && owner_serial[ring[s]][position[s]] == frame_serial[frame[s]])
             else $error("store: ring %0d position %0d holds frame %0d row %0d, read asks for frame %0d row %0d",
-                        RING[s], position[s], owner_serial[RING[s]][position[s]],
-                        owner_row[RING[s]][position[s]], frame_serial[frame[s]], row[s]);
-          assert (owner_words[RING[s]][position[s]] > int'(word[s]))
+                        ring[s], position[s], owner_serial[ring[s]][position[s]],
+                        owner_row[ring[s]][position[s]], frame_serial[frame[s]], row[s]);
+          assert (owner_words[ring[s]][position[s]] > int'(word[s]))
             else $error("store: ring %0d position %0d word %0d read before it was written",
-                        RING[s], position[s], word[s]);
+                        ring[s], position[s], word[s]);
         end
-        if (PRESENT[s] && access[s] && WRITE[s]) begin
+        if (access[s] && WRITE[s]) begin
           if (word[s] == 7'd0) begin
-            owner_serial[RING[s]][position[s]] <= frame_serial[frame[s]];
-            owner_row[RING[s]][position[s]] <= int'(row[s]);
+            owner_serial[ring[s]][position[s]] <= frame_serial[frame[s]];
+            owner_row[ring[s]][position[s]] <= int'(row[s]);
           end
-          owner_words[RING[s]][position[s]] <= int'(word[s]) + 1;
+          owner_words[ring[s]][position[s]] <= int'(word[s]) + 1;
         end
       end
     end
@@ -80,9 +79,9 @@ module wdn_store_checker #(
       end else begin
         start_age[s] <= 0;
       end
-      if (rst_n && PRESENT[s] && !WRITE[s] && start_age[s] == 32) begin
+      if (rst_n && !WRITE[s] && start_age[s] == 32) begin
         assert (ready[s])
-          else $error("store: read stream %0d not ready 32 cycles after its start", s);
+          else $error("store: read engine %0d not ready 32 cycles after its start", s);
       end
     end
   end

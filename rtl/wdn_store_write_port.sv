@@ -1,22 +1,24 @@
 module wdn_store_write_port #(
-  parameter int WIDTH       = 16,
-  parameter int PER_WORD    = 8,
-  parameter int RING_ROWS   = 4,
-  parameter int ROW_WORDS   = 64,
-  parameter int RING_OFFSET = 0
+  parameter int               WIDTH       = 16,
+  parameter int               PER_WORD    = 8,
+  parameter int               RING_ROWS   = 4,
+  parameter int               ROW_WORDS   = 64,
+  parameter int               LANES       = 1,
+  parameter logic [2:0][10:0] LANE_OFFSET = '0
 ) (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic [3:0][3:0] ring_base,
-  input  logic            start,
-  input  logic [1:0]      frame,
-  input  logic [10:0]     row,
-  input  logic            push,
-  input  logic            last,
-  input  logic [15:0]     data,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [3:0][3:0]        ring_base,
+  input  logic [LANES-1:0]       start,
+  input  logic [LANES-1:0][1:0]  frame,
+  input  logic [LANES-1:0][10:0] row,
+  input  logic [LANES-1:0]       push,
+  input  logic [LANES-1:0]       last,
+  input  logic [LANES-1:0][15:0] data,
   output logic            request,
   output logic [10:0]     request_address,
   output logic [127:0]    request_data,
+  output logic [1:0]      lane,
   input  logic            grant,
   output logic            active,
   output logic [3:0]      active_position,
@@ -32,10 +34,23 @@ module wdn_store_write_port #(
   localparam logic signed [15:0] LARGEST = 16'((1 << (WIDTH - 1)) - 1);
   localparam logic signed [15:0] SMALLEST = -16'sd1 - LARGEST;
 
-  function automatic logic [10:0] row_address(input logic [3:0] position);
-    return 11'(RING_OFFSET + int'(position) * ROW_WORDS);
+  function automatic logic [10:0] row_address(input logic [3:0] position, input logic [1:0] index);
+    return LANE_OFFSET[index] + 11'(int'(position) * ROW_WORDS);
   endfunction
 
+  function automatic logic [1:0] first_lane(input logic [LANES-1:0] lanes);
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l]) return 2'(l);
+    end
+    return 2'd0;
+  endfunction
+
+  logic              any_start;
+  logic [1:0]        start_lane;
+  logic [1:0]        lane_q;
+  logic              step;
+  logic              step_last;
+  logic [15:0]       step_data;
   logic              position_done;
   logic [3:0]        position;
   logic              accept;
@@ -63,28 +78,47 @@ module wdn_store_write_port #(
   logic              pending_last_q;
   logic              final_held_q;
 
-  // stream start
+  // stream start, and the port that owns the engine until its next start
+  assign any_start = |start;
+  assign start_lane = first_lane(start);
+
   wdn_ring_position #(
     .RING_ROWS (RING_ROWS)
   ) u_position (
     .clk      (clk),
     .rst_n    (rst_n),
-    .start    (start),
-    .base     (ring_base[frame]),
-    .row      (row),
+    .start    (any_start),
+    .base     (ring_base[frame[start_lane]]),
+    .row      (row[start_lane]),
     .done     (position_done),
     .position (position)
   );
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      frame_q <= frame;
-      row_q <= row;
+    if (any_start) begin
+      frame_q <= frame[start_lane];
+      row_q <= row[start_lane];
     end
   end
 
+  if (LANES > 1) begin : g_lanes
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_q <= '0;
+      end else if (any_start) begin
+        lane_q <= start_lane;
+      end
+    end
+  end else begin : g_single
+    assign lane_q = '0;
+  end
+
+  assign step = push[lane_q];
+  assign step_last = last[lane_q];
+  assign step_data = data[lane_q];
+
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || any_start) begin
       row_ready_q <= 1'b0;
     end else if (position_done) begin
       row_ready_q <= 1'b1;
@@ -93,17 +127,17 @@ module wdn_store_write_port #(
 
   // saturation to the stored format
   always_comb begin
-    if ($signed(data) > LARGEST) begin
+    if ($signed(step_data) > LARGEST) begin
       value = WIDTH'(LARGEST);
-    end else if ($signed(data) < SMALLEST) begin
+    end else if ($signed(step_data) < SMALLEST) begin
       value = WIDTH'(SMALLEST);
     end else begin
-      value = data[WIDTH-1:0];
+      value = step_data[WIDTH-1:0];
     end
   end
 
   // packing
-  assign complete = push && (pack_count_q == 4'(PER_WORD - 1) || last);
+  assign complete = step && (pack_count_q == 4'(PER_WORD - 1) || step_last);
 
   always_comb begin
     merged = (pack_count_q == 4'd0) ? '0 : pack_q;
@@ -115,17 +149,17 @@ module wdn_store_write_port #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || any_start) begin
       pack_count_q <= '0;
     end else if (complete) begin
       pack_count_q <= '0;
-    end else if (push) begin
+    end else if (step) begin
       pack_count_q <= pack_count_q + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (step) begin
       pack_q <= merged;
     end
   end
@@ -149,7 +183,7 @@ module wdn_store_write_port #(
       end else if (accept) begin
         pending_valid_q <= 1'b0;
       end
-      if (complete && last && !pending_free) begin
+      if (complete && step_last && !pending_free) begin
         final_held_q <= 1'b1;
       end else if (to_pending) begin
         final_held_q <= 1'b0;
@@ -162,14 +196,14 @@ module wdn_store_write_port #(
       pending_q <= final_held_q ? pack_q : merged;
       pending_address_q <= next_address_q;
       pending_word_q <= next_word_q;
-      pending_last_q <= final_held_q || last;
+      pending_last_q <= final_held_q || step_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (position_done) begin
       position_q <= position;
-      next_address_q <= row_address(position);
+      next_address_q <= row_address(position, lane_q);
       next_word_q <= '0;
     end else if (to_pending) begin
       next_address_q <= next_address_q + 11'd1;
@@ -180,10 +214,11 @@ module wdn_store_write_port #(
   assign request = pending_valid_q;
   assign request_address = pending_address_q;
   assign request_data = 128'(pending_q);
+  assign lane = lane_q;
 
   // row in progress, for read streams of the same ring position
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || any_start) begin
       active_q <= 1'b0;
       written_q <= '0;
     end else if (position_done) begin
@@ -205,13 +240,19 @@ module wdn_store_write_port #(
   assign access_frame = frame_q;
   assign access_row = row_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(complete && !last && !pending_free))
+  assert property (@(posedge clk) disable iff (!rst_n) !(complete && !step_last && !pending_free))
     else $error("store write port: push into a full write buffer");
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && final_held_q))
+  assert property (@(posedge clk) disable iff (!rst_n) !(step && final_held_q))
     else $error("store write port: push after the last one of the row");
   assert property (@(posedge clk) disable iff (!rst_n) !(complete && !row_ready_q))
     else $error("store write port: word complete before its row address is known");
-  assert property (@(posedge clk) disable iff (!rst_n) !(start && (pending_valid_q || final_held_q || pack_count_q != 4'd0)))
+  assert property (@(posedge clk) disable iff (!rst_n) !(any_start && (pending_valid_q || final_held_q || pack_count_q != 4'd0)))
     else $error("store write port: new row while the last one is still being written");
+
+  // ports that share the engine take turns
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(start))
+    else $error("store write port: two ports of one engine start in the same cycle");
+  assert property (@(posedge clk) disable iff (!rst_n) !(|(push & ~(LANES'(1) << lane_q))))
+    else $error("store write port: a port pushes into the engine while another port holds it");
 
 endmodule

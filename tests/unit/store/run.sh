@@ -1,6 +1,6 @@
 #!/bin/sh
-# Usage: run.sh [build folder]. Runs the detail store testbench at levels 1 and
-# 2, then the overwrite case, which must fail on the live-row assertion.
+# Usage: run.sh [build folder]. Runs the detail store testbench at levels 1, 2
+# and 3, then the overwrite case, which must fail on the live-row assertion.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -9,7 +9,7 @@ build=${1:-$root/build/unit/store}
 mkdir -p "$build"
 cd "$root"
 
-for level in 1 2; do
+for level in 1 2 3; do
   verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_detail_store -GLEVEL=$level -Mdir "$build/level$level" \
     -f tests/unit/store/files.f > "$build/build$level.log" 2>&1 \
@@ -22,6 +22,8 @@ for width in 1024 2048; do
     grep -q "PASS store level 1" "$build/level1_w${width}_s$seed.log"
     "$build/level2/Vtb_detail_store" +width=$width +seed=$seed +rounds=40 | tee "$build/level2_w${width}_s$seed.log"
     grep -q "PASS store level 2" "$build/level2_w${width}_s$seed.log"
+    "$build/level3/Vtb_detail_store" +width=$width +seed=$seed +rounds=24 | tee "$build/level3_w${width}_s$seed.log"
+    grep -q "PASS store level 3" "$build/level3_w${width}_s$seed.log"
   done
 done
 

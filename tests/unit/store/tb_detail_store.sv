@@ -131,6 +131,9 @@ module tb_detail_store;
   int          job_start [STREAMS];
   int          job_period [STREAMS];
   bit          job_gaps [STREAMS];
+  int          job_after [STREAMS];
+  bit          job_chained [STREAMS];
+  bit          started [STREAMS];
   int          job_frame [STREAMS];
   int          job_row [STREAMS];
   logic [15:0] job_values [STREAMS][MAX_COLUMNS];
@@ -178,17 +181,25 @@ module tb_detail_store;
       end
       step_q[s] = 1'b0;
 
-      if (job_start[s] == cycle) begin
+      if (job_start[s] == cycle
+          || (job_chained[s] && started[job_after[s]] && !running[job_after[s]])) begin
+        job_start[s] = -1;
+        job_chained[s] = 1'b0;
+        started[s] = 1'b1;
         start[s] <= 1'b1;
         frame[s] <= 2'(job_frame[s]);
         row[s] <= 11'(job_row[s]);
         column[s] = 0;
         running[s] = 1'b1;
         wait_left[s] = (s < 6) ? 1 : 32;
+      end else if (running[s] && job_after[s] >= 0 && running[job_after[s]]) begin
+        // ports started together pop one after the other
+        if (wait_left[s] > 0) wait_left[s]--;
       end else if (running[s]) begin
         wait_left[s]--;
         if (wait_left[s] <= 0 && !(job_gaps[s] && $urandom_range(7) == 0)) begin
-          step[s] <= 1'b1;
+          // the last column of a read is taken without a pop
+          step[s] <= (s < 6) || (column[s] != columns - 1);
           step_q[s] = 1'b1;
           wait_left[s] = job_period[s];
           if (s < 6) begin
@@ -252,10 +263,15 @@ module tb_detail_store;
     int tag;
     int k;
     int pick [6];
+    bit together;
     for (int s = 0; s < STREAMS; s++) begin
       if (running[s]) $fatal(1, "stream %0d still runs at the start of round %0d", s, round);
       job_start[s] = -1;
+      job_after[s] = -1;
+      job_chained[s] = 1'b0;
+      started[s] = 1'b0;
     end
+    together = $urandom_range(1);
     frame_number = round / rows_per_frame;
     tag = frame_number % 4;
     k = round % rows_per_frame;
@@ -285,12 +301,6 @@ module tb_detail_store;
         job_start[s] = -1;
         continue;
       end
-      // the shared shrink unit serves one level-3 orientation at a time
-      if (LEVEL == 3 && ((s >= 8 && s < 17 && (s - 8) / 3 != round % 3)
-                         || (s >= 17 && s < 20 && s - 17 != (round + 1) % 3))) begin
-        job_start[s] = -1;
-        continue;
-      end
       source = hot ? pick[r] : live_row(round, r);
       if (overwrite_case && s == 8 && round == ring_rows(r) + 1) begin
         source = round - 1 - ring_rows(r);
@@ -306,8 +316,39 @@ module tb_detail_store;
       end
       job_frame[s] = (source / rows_per_frame) % 4;
       job_row[s] = source % rows_per_frame;
+    end
+
+    // the shared shrinkage unit takes one orientation at a time. It starts
+    // the three rows of a window row (and at level 3 the three parents)
+    // together, or each when the one before has ended, and starts each
+    // shrunk row in the cycle of the last push of the one before.
+    if (LEVEL > 1) begin
+      for (int s = 9; s < 20; s++) begin
+        int first;
+        first = (s < 17) ? 8 + (s - 8) % 3 : 17;
+        if (s == first || (s >= 17 && LEVEL == 2)) continue;
+        job_after[s] = (s < 17) ? s - 3 : s - 1;
+        job_gaps[s] = job_gaps[first];
+        if (together) begin
+          job_start[s] = job_start[first];
+          job_frame[s] = job_frame[first];
+          job_row[s] = job_row[first];
+        end else begin
+          job_start[s] = -1;
+          job_chained[s] = 1'b1;
+        end
+      end
+      for (int s = 4; s < 6; s++) begin
+        job_after[s] = s - 1;
+        job_start[s] = -1;
+        job_chained[s] = 1'b1;
+      end
+    end
+
+    for (int s = 6; s < STREAMS; s++) begin
+      if (stream_ring(s) < 0 || round == 0) continue;
       for (int c = 0; c < columns; c++) begin
-        job_values[s][c] = reference[r][job_frame[s]][job_row[s]][c];
+        job_values[s][c] = reference[stream_ring(s)][job_frame[s]][job_row[s]][c];
       end
     end
   endtask
@@ -356,6 +397,9 @@ module tb_detail_store;
       if (stream_ring(s) >= 0 && stream_period(s) > slowest) slowest = stream_period(s);
     end
     round_cycles = columns * slowest * 5 / 4 + 128;
+    // three window rows in turn, and at level 3 three parents at half rate
+    if (LEVEL > 1 && columns * 7 / 2 + 256 > round_cycles) round_cycles = columns * 7 / 2 + 256;
+    if (LEVEL == 3 && columns * 7 + 256 > round_cycles) round_cycles = columns * 7 + 256;
 
     repeat (10) @(negedge clk);
     rst_n = 1'b1;
