@@ -1,0 +1,131 @@
+# BUILD         build folder; build/ is a link into the cache
+# RTL           sources of the block, packages first
+# THREADS       threads of each tool run, at most 8
+# PLATFORM_DIR  ASAP7 platform of the installed flow
+# OPENROAD      OpenROAD, which draws the layout picture
+
+BUILD ?= build
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PYTHON ?= python3
+TOP := azolla_wdn
+RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+B := $(abspath $(BUILD))
+
+# kit views: slow corner in three thresholds, the SRAM last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := RVT LVT SLVT
+CELL_LIBS := $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIB := $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and the smallest sizes crowd the
+# pins. Synthesis uses no scan flop, because they replace the plain flops
+# after the floorplan.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*
+
+export THREADS PLATFORM_DIR TOP
+export BUILD_DIR := $(B)
+export FLOW_LIBS := $(CELL_LIBS) $(MACRO_LIB)
+export FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
+export FLOW_HOOKS := $(PNR_HOOKS)
+export FLOW_DONT_USE := $(LAYOUT_DONT_USE)
+
+# A stage runs again only when the content of its inputs or its settings has
+# changed. The sum is kept beside the outputs and written after a clean run.
+define stage
+	@mkdir -p $(B)/$(1)
+	@sum=$$( { echo '$(2) $(3)'; cat $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(B)/$(1)/$(TOP).$(4) ] && [ "$$sum" = "$$(cat $(B)/$(1)/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(B)/$(1)/inputs.sha256; \
+	  start=$$(date +%s); \
+	  $($(5)) && echo "$$sum" > $(B)/$(1)/inputs.sha256 && \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(B)/$(1)/runtime.txt; \
+	fi
+endef
+
+.PHONY: all synth floorplan pdn scan place early-def image check-floorplan regions clean-stages
+
+all: place check-floorplan
+
+# synthesis
+SYNTH_INPUTS = $(RTL) constraints/func.sdc constraints/common.sdc tools/synth.tcl
+SYNTH_SETTINGS = $(TOP) $(FLOW_LIBS) $(FLOW_LEFS) $(SYNTH_DONT_USE) $(TOOL_SETTINGS)
+SYNTH_STEPS = SYNTH_OUT=$(B)/synth SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" \
+  SYNTH_LIBS="$(FLOW_LIBS)" SYNTH_LEFS="$(FLOW_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+  SYNTH_SDC=constraints/func.sdc SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+  $(SYNTH_RUN) 2>&1 | tee $(B)/synth/synth.log && \
+  awk '/^source constraints\// { while ((getline line < $$2) > 0) print line; next } { print }' \
+  constraints/func.sdc > $(B)/synth/$(TOP).sdc
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),v,SYNTH_STEPS)
+
+# floorplan, power grid, scan flops, placement
+FLOORPLAN_INPUTS = $(B)/synth/$(TOP).v $(B)/synth/$(TOP).sdc flow/open.tcl flow/floorplan.tcl flow/settings/floorplan.tcl
+FLOORPLAN_STEPS = $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(B)/floorplan/floorplan.log
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(PNR_VERSION) $(LAYOUT_DONT_USE),odb,FLOORPLAN_STEPS)
+
+PDN_INPUTS = $(B)/floorplan/$(TOP).odb flow/open.tcl flow/pdn.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl
+PDN_STEPS = $(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(B)/pdn/pdn.log
+
+pdn: floorplan
+	$(call stage,pdn,$(PDN_INPUTS),$(PNR_VERSION),odb,PDN_STEPS)
+
+SCAN_INPUTS = $(B)/pdn/$(TOP).odb flow/open.tcl flow/scan_swap.tcl
+SCAN_STEPS = $(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(B)/scan/scan_swap.log
+
+scan: pdn
+	$(call stage,scan,$(SCAN_INPUTS),$(PNR_VERSION),odb,SCAN_STEPS)
+
+PLACE_INPUTS = $(B)/scan/$(TOP).odb $(B)/synth/$(TOP).sdc flow/open.tcl flow/padding.tcl flow/scan_stitch.tcl \
+  flow/place.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(wildcard $(PNR_HOOKS)/place*.tcl) \
+  scripts/region_report.py scripts/layout_view.py scripts/layout_image.tcl
+PLACE_STEPS = $(PNR_RUN) flow/place.tcl 2>&1 | tee $(B)/place/place.log && \
+  $(PYTHON) scripts/region_report.py --def $(B)/place/$(TOP).def --settings flow/settings/floorplan.tcl \
+  --lef $(FLOW_LEFS) | tee $(B)/place/regions.txt && \
+  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/place/$(TOP).def LAYOUT_IMAGE=$(B)/place/$(TOP).png \
+  $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(B)/place/image.log 2>&1
+
+place: scan
+	$(call stage,place,$(PLACE_INPUTS),$(PNR_VERSION) $(LAYOUT_DONT_USE),odb,PLACE_STEPS)
+
+# placed DEF for the early sign-off run
+early-def: place
+	@ls -l $(B)/place/$(TOP).def
+
+# picture of the placed layout
+image: place
+	@ls -l $(B)/place/$(TOP).png
+
+# floorplan and scan targets of the placed design
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/place/$(TOP).def --chains $(B)/place/scan_chains.txt \
+	  --settings flow/settings/floorplan.tcl flow/settings/pdn.tcl --lef $(FLOW_LEFS) \
+	  --synth-cells $(B)/floorplan/synth_area.txt | tee $(B)/place/check_floorplan.txt
+
+regions: place
+	@cat $(B)/place/regions.txt
+
+clean-stages:
+	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/scan $(B)/place

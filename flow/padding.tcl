@@ -1,0 +1,22 @@
+# One site of padding on each side of every cell with five or more signal
+# pins, counted from the LEF, scan flops included. It must be set again in
+# every session that legalizes.
+set padded_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set signal_pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signal_pins
+            }
+        }
+        if {$signal_pins >= 5} {
+            lappend padded_masters [$master getName]
+        }
+    }
+}
+set_placement_padding -masters $padded_masters -left 1 -right 1
+puts "padded masters: [llength $padded_masters]"

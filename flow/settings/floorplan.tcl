@@ -1,0 +1,28 @@
+# outline
+set utilization 0.61
+set aspect 3.0
+set core_margin 2.16
+
+# macro fields
+set macro_master fakeram_256x128
+set halo 1.08
+set south_channel 8.64
+set clock_gap 25.92
+
+# rows and taps
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set side_pin_layer M4
+set south_pin_layer M5
+set pin_pitch 0.864
+set south_pin_pitch 2.16
+
+# routing layers
+set signal_layers M2-M7
+set clock_trunk_layers M6-M7
+set reserved_layers {M6 M7}
+set reserved_period 4
+set reserved_index 3

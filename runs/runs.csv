@@ -1,0 +1,17 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth-1,synth,1,,,,,84195,"229,477 cells, 61,494 registers; estimate of the layout"
+pdn-1,pdn,,,,,,,"grid cut off from the M9 pins: no M5 to M6 vias on narrow M6 straps"
+place-1,place,-1.7,-2.2,-6.4,,,90437,"scan_en buffered by the placer before the own tree was built"
+place-2,place,14.3,0.0,-6.4,,,90582,"own scan_en tree, 4,368 buffers"
+place-3,place,13.6,0.0,-6.4,,,90379,"scan_en tree in groups of 24, 2,675 buffers; SLVT 5.7 %"
+route-trial-3,global route,-517.9,-46871,,574,,90379,"global route of place-3 without repair"
+place-4,place,22.4,0.0,-6.6,,,91385,"estimates from the extraction rules, no xp cells in repair; SLVT 4.5 %"
+route-trial-4,global route,-541.5,-32542,,682,,91385,"global route of place-4 without repair"
+early-1,early sign-off,,,,,,91385,"place-4 DEF: sdc, constrained and exceptions failed on port constraints"
+synth-2,synth,0,,,,,81554,"213,965 cells, 55,890 registers; estimate of the layout"
+place-5,place,30.2,0.0,-6.6,,,88236,"netlist of synth-2; SLVT 4.8 %"
+place-6,place,17.8,0.0,-6.6,,,88199,"netlist of synth-2, scan and shift port bounds in the constraints; SLVT 4.9 %"
+early-2,early sign-off,,,,,,88199,"place-6 DEF: placement, sdc, constrained and exceptions pass; SIGNOFF PARTIAL in 24.6 min"
+synth-3,synth,1,,,,,80992,"209,104 cells, 55,763 registers; estimate of the layout"
+place-7,place,17.5,0.0,-6.6,,,87620,"netlist of synth-3, the whole flow from a changed RTL in 5 min 55 s; SLVT 4.9 %"
+place-8,place,19.4,0.0,-6.6,,,87619,"netlist of synth-3; synchronizer search passes over repair buffers, 7 of 8 first stages followed by their second stage; SLVT 5.2 %"
