@@ -1,0 +1,754 @@
+module azolla_wdn_tb;
+  import wdn_tb_pkg::*;
+
+  localparam int WORKLOAD_WIDTH = 2048;
+  localparam int WORKLOAD_HEIGHT = 32;
+  localparam int WORKLOAD_FRAMES = 2;
+  localparam int WIDTH = 1024;
+  localparam int HEIGHT = 32;
+  localparam int SLOT = WIDTH / 2;
+  localparam longint FRAME_CYCLES = HEIGHT * SLOT;
+  localparam string CASES = "tests/cases/";
+
+  localparam plane_set_t SET_0A = '{a: 32768, b: 4120, c: 512, d: -32};
+  localparam plane_set_t SET_0B = '{a: 4096, b: -376, c: 4096, d: 24};
+  localparam plane_set_t SET_0X = '{a: 65535, b: -8388608, c: 4096, d: 30000};
+  localparam plane_set_t SET_1A = '{a: 8192, b: -2152, c: 2048, d: 67};
+  localparam plane_set_t SET_1B = '{a: 10923, b: -7485, c: 1536, d: 175};
+  localparam plane_set_t SET_1C = '{a: 10923, b: -7485, c: 1536, d: 32'h8000_0000};
+
+  localparam int SHARED_1_NOISE [9] = '{400, 350, 900, 200, 180, 600, 80, 70, 300};
+  localparam int SHARED_1_STRENGTH [3] = '{'h30, 'h08, 'h20};
+  localparam int SHARED_1_PARENT_SCALE [6] = '{16384, 20000, 12000, 30000, 8000, 65535};
+
+  // clocks and resets
+
+  real period_ns = 0.714;
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  longint cycle = 0;
+  string test = "";
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2) clk = ~clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #5 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // design
+
+  logic        s_axis_tvalid = 0;
+  logic [63:0] s_axis_tdata = 0;
+  logic        s_axis_tuser = 0;
+  logic        s_axis_tlast = 0;
+  logic        s_axis_tid = 0;
+  logic        m_axis_tvalid;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tuser;
+  logic        m_axis_tlast;
+  logic        m_axis_tid;
+  logic        ring_rst_n;
+  logic        ring_in_valid;
+  logic        ring_in_first;
+  logic [31:0] ring_in_data;
+  logic        ring_out_valid;
+  logic        ring_out_first;
+  logic [31:0] ring_out_data;
+  logic [15:0] scan_out;
+
+  azolla_wdn dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tid     (s_axis_tid),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tid     (m_axis_tid),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_first  (ring_in_first),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_first (ring_out_first),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0),
+    .scan_out       (scan_out)
+  );
+
+  wdn_ring_agent ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .in_valid   (ring_in_valid),
+    .in_first   (ring_in_first),
+    .in_data    (ring_in_data),
+    .out_valid  (ring_out_valid),
+    .out_first  (ring_out_first),
+    .out_data   (ring_out_data)
+  );
+
+  wdn_stream_checker stream (
+    .clk    (clk),
+    .cycle  (cycle),
+    .tvalid (m_axis_tvalid),
+    .tdata  (m_axis_tdata),
+    .tuser  (m_axis_tuser),
+    .tlast  (m_axis_tlast),
+    .tid    (m_axis_tid)
+  );
+
+  // pixel source, driven on the falling edge
+
+  bit input_cut = 0;
+
+  task automatic wait_cycle(input longint target);
+    if (cycle > target)
+      fail($sformatf("bench: cycle %0d was due but cycle %0d has passed", target, cycle));
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  function automatic void drive_idle();
+    s_axis_tvalid = 0;
+    s_axis_tdata = {$urandom, $urandom};
+    s_axis_tuser = 1'($urandom);
+    s_axis_tlast = 1'($urandom);
+    s_axis_tid = 1'($urandom);
+  endfunction
+
+  function automatic void drive_beat(frame_t frame, int index);
+    int per_line = frame.width / 4;
+    int y = index / per_line;
+    int x = (index % per_line) * 4;
+    s_axis_tvalid = 1;
+    s_axis_tuser = index == 0;
+    s_axis_tlast = (index % per_line) == per_line - 1;
+    s_axis_tid = 1'(frame.plane);
+    for (int k = 0; k < 4; k++)
+      s_axis_tdata[16 * k +: 16] = 16'(pixel(frame.image, frame.seed, x + k, y, frame.width, frame.height));
+    if (index == frame.fault_beat) begin
+      case (frame.fault)
+        FAULT_EARLY_LAST: begin
+          s_axis_tlast = 1;
+          s_axis_tdata = 0;
+        end
+        FAULT_NO_LAST: begin
+          s_axis_tlast = 0;
+          s_axis_tdata = 0;
+        end
+        FAULT_USER_INSIDE: begin
+          s_axis_tuser = 1;
+          s_axis_tdata = 0;
+        end
+        FAULT_MISSING_BEAT: drive_idle();
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // Drives a frame whose first beat is sampled at edge start + 1. A frame with an expected
+  // output file is handed to the stream checker; stop cuts the frame short at that cycle.
+  task automatic drive_frame(input frame_t frame, input longint start, input longint stop = -1);
+    int beats = frame.width / 4 * frame.height;
+    wait_cycle(start);
+    if (frame.expected != "")
+      stream.expect_frame(start + 1, frame.width, frame.height, frame.plane, {CASES, frame.expected, ".hex"});
+    for (int step = 0; step < 2 * beats; step++) begin
+      if (step > 0)
+        @(negedge clk);
+      if ((stop >= 0 && cycle >= stop) || input_cut)
+        return;
+      if (step % 2 == 0) begin
+        drive_beat(frame, step / 2);
+      end else if (frame.fault == FAULT_OFF_CADENCE && step / 2 + 1 == frame.fault_beat) begin
+        drive_beat(frame, step / 2);
+        s_axis_tuser = 0;
+        s_axis_tlast = 0;
+      end else begin
+        drive_idle();
+      end
+    end
+  endtask
+
+  function automatic frame_t make_frame(int plane, int image, int seed, string expected,
+                                        int width = WIDTH, int height = HEIGHT);
+    return '{width: width, height: height, plane: plane, image: image, seed: seed,
+             fault: FAULT_NONE, fault_beat: -1, expected: expected};
+  endfunction
+
+  // resets
+
+  // Both resets are low from time 0, with random inputs, and are released after their lengths.
+  // The core is released at the falling edge of cycle core_length, the ring at the next flit.
+  task automatic power_up(input int core_length, input int ring_length);
+    fork
+      begin
+        while (cycle < core_length - 1) begin
+          drive_idle();
+          s_axis_tvalid = 1'($urandom);
+          @(negedge clk);
+        end
+        drive_idle();
+        wait_until(core_length);
+        rst_n = 1;
+      end
+      ring.hold_reset(ring_length);
+    join
+  endtask
+
+  // The reset is first sampled low at edge cycle + 1 and high at edge cycle + length + 1.
+  task automatic core_reset(input int length);
+    @(negedge clk);
+    rst_n = 0;
+    stream.core_reset(cycle + 1);
+    repeat (length)
+      @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  // As above, and the frame being driven stops while the reset is low.
+  task automatic core_reset_cutting(input int length);
+    @(negedge clk);
+    rst_n = 0;
+    input_cut = 1;
+    stream.core_reset(cycle + 1);
+    repeat (length)
+      @(negedge clk);
+    input_cut = 0;
+    rst_n = 1;
+  endtask
+
+  // The copy after a reset lands within 12 ring and 12 core cycles; a commit's within 4 and 4.
+  task automatic settle();
+    ring.idle(13);
+    ring.read_check(ADDR_STATUS, 1, "status after the bank copy");
+  endtask
+
+  task automatic write_size(input int width, input int height);
+    ring.write(ADDR_FRAME_WIDTH, width);
+    ring.write(ADDR_FRAME_HEIGHT, height);
+    ring.commit(COMMIT_SHARED);
+    settle();
+  endtask
+
+  task automatic write_shared_1();
+    for (int i = 0; i < 9; i++)
+      ring.write(ADDR_NOISE_VAR + i, SHARED_1_NOISE[i]);
+    for (int i = 0; i < 3; i++)
+      ring.write(ADDR_STRENGTH + i, SHARED_1_STRENGTH[i]);
+    for (int i = 0; i < 6; i++)
+      ring.write(ADDR_PARENT_SCALE + i, SHARED_1_PARENT_SCALE[i]);
+  endtask
+
+  // Counters are read once their snapshot is at least 16 core and 8 ring cycles old.
+  task automatic check_counters(input int in_0, input int in_1, input int out_0, input int out_1,
+                                input int start_errors, input int input_errors, input int flags);
+    wait_until(cycle + 40);
+    ring.idle(10);
+    ring.read_check(ADDR_FRAMES_IN_0, in_0, "frames in, plane 0");
+    ring.read_check(ADDR_FRAMES_IN_1, in_1, "frames in, plane 1");
+    ring.read_check(ADDR_FRAMES_OUT_0, out_0, "frames out, plane 0");
+    ring.read_check(ADDR_FRAMES_OUT_1, out_1, "frames out, plane 1");
+    ring.read_check(ADDR_START_ERRORS, start_errors, "start errors");
+    ring.read_check(ADDR_INPUT_ERRORS, input_errors, "input errors");
+    ring.read_check(ADDR_ERROR_FLAGS, flags, "error flags");
+  endtask
+
+  task automatic drain();
+    longint limit = cycle + 2 * latency(WORKLOAD_WIDTH) + 4 * FRAME_CYCLES;
+    while (!stream.idle() && cycle < limit)
+      @(negedge clk);
+    if (!stream.idle())
+      fail("bench: expected frames never finished");
+    wait_until(cycle + 20);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    frame_t frames [WORKLOAD_FRAMES];
+    longint start;
+    longint frame_cycles = WORKLOAD_HEIGHT * WORKLOAD_WIDTH / 2;
+    real rate;
+    real lowest_rate = 1.0e9;
+    power_up(20, 5);
+    settle();
+    ring.write_plane(1, SET_1A);
+    ring.write(ADDR_FRAME_WIDTH, WORKLOAD_WIDTH);
+    ring.write(ADDR_FRAME_HEIGHT, WORKLOAD_HEIGHT);
+    ring.commit(COMMIT_SHARED | COMMIT_PLANE_1);
+    settle();
+    for (int i = 0; i < WORKLOAD_FRAMES; i++)
+      frames[i] = make_frame(i % 2, IMAGE_PHANTOM, 21 + i, $sformatf("workload_%0d", i),
+                             WORKLOAD_WIDTH, WORKLOAD_HEIGHT);
+    start = cycle + 10;
+    for (int i = 0; i < WORKLOAD_FRAMES; i++)
+      drive_frame(frames[i], start + i * frame_cycles);
+    drain();
+    if (stream.latencies.size() != WORKLOAD_FRAMES) begin
+      fail($sformatf("workload: %0d of %0d frames came out", stream.latencies.size(), WORKLOAD_FRAMES));
+    end else begin
+      for (int i = 0; i < WORKLOAD_FRAMES; i++) begin
+        if (stream.latencies[i] != stream.latencies[0])
+          fail($sformatf("workload: frame %0d latency %0d differs from frame 0 (%0d)", i,
+                         stream.latencies[i], stream.latencies[0]));
+        rate = real'(WORKLOAD_WIDTH * WORKLOAD_HEIGHT)
+               / real'(stream.last_output[i] - stream.first_output[i] + 2);
+        if (rate < lowest_rate)
+          lowest_rate = rate;
+      end
+      $display("FIGURE pixels_per_cycle %0.4f", lowest_rate);
+      $display("FIGURE latency_cycles %0d", stream.latencies[0]);
+    end
+    check_counters((WORKLOAD_FRAMES + 1) / 2, WORKLOAD_FRAMES / 2, (WORKLOAD_FRAMES + 1) / 2,
+                   WORKLOAD_FRAMES / 2, 0, 0, 0);
+  endtask
+
+  task automatic test_params();
+    longint start;
+    power_up(20, 5);
+    settle();
+    ring.write_plane(0, SET_0A);
+    ring.write_plane(1, SET_1A);
+    ring.write(ADDR_FRAME_WIDTH, WIDTH);
+    ring.write(ADDR_FRAME_HEIGHT, HEIGHT);
+    ring.commit(COMMIT_PLANE_0 | COMMIT_PLANE_1 | COMMIT_SHARED);
+    settle();
+    start = cycle + 10;
+    fork
+      begin
+        drive_frame(make_frame(0, IMAGE_BLOCKS, 3, "blocks3_p0_x0a"), start);
+        drive_frame(make_frame(1, IMAGE_EXTREME, 4, "extreme4_p1_x1b_s1"), start + FRAME_CYCLES);
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 5, "phantom5_p0_x0b_s1"), start + 2 * FRAME_CYCLES);
+      end
+      begin
+        // frame 0 keeps set 0A and the reset shared set through these commits
+        wait_until(start + 200);
+        ring.write_plane(0, SET_0B);
+        ring.commit(COMMIT_PLANE_0);
+        write_shared_1();
+        ring.commit(COMMIT_SHARED);
+
+        // two commits of plane 1 in a row, with a write between them
+        ring.write_plane(1, SET_1C);
+        ring.burst_write(ADDR_COMMIT, COMMIT_PLANE_1);
+        ring.burst_write(ADDR_PLANE_1 + 3, SET_1B.d);
+        ring.burst_write(ADDR_COMMIT, COMMIT_PLANE_1);
+        ring.burst_end();
+        settle();
+
+        // staging only, so frame 2 still takes set 0B
+        wait_until(start + FRAME_CYCLES + 200);
+        ring.write_plane(0, SET_0A);
+        ring.read_all();
+      end
+    join
+    drain();
+    check_counters(2, 1, 2, 1, 0, 0, 0);
+  endtask
+
+  // Frame starts that break the rules, then errors inside accepted frames, at W = 1024 and 1088.
+  task automatic test_input();
+    localparam int NEW_WIDTH = 1088;
+    frame_t errored;
+    int faults [5] = '{FAULT_EARLY_LAST, FAULT_NO_LAST, FAULT_OFF_CADENCE, FAULT_MISSING_BEAT,
+                       FAULT_USER_INSIDE};
+    int fault_beats [5] = '{5 * 256 + 100, 9 * 256 + 255, 12 * 256 + 17, 20 * 256, 3 * 256 + 64};
+    string names [5] = '{"error_early_last", "error_no_last", "error_off_cadence", "error_missing_beat",
+                         "error_user_inside"};
+    longint start;
+    longint second;
+    longint last;
+    power_up(20, 5);
+    settle();
+    ring.write_plane(1, SET_1A);
+    ring.write(ADDR_FRAME_WIDTH, WIDTH);
+    ring.write(ADDR_FRAME_HEIGHT, HEIGHT);
+    ring.commit(COMMIT_PLANE_1 | COMMIT_SHARED);
+    settle();
+    start = cycle + 10;
+    second = start + FRAME_CYCLES + 4 * SLOT;
+    last = second + 4 * FRAME_CYCLES;
+    fork
+      begin
+        drive_frame(make_frame(1, IMAGE_EXTREME, 4, "extreme4_p1_x1a"), start);
+
+        // one beat off the slot grid while frame 0 is still in flight
+        drive_frame(make_frame(0, IMAGE_BLOCKS, 30, ""), start + FRAME_CYCLES + 2, start + FRAME_CYCLES + 3 * SLOT);
+        drive_idle();
+
+        for (int i = 0; i < 5; i++) begin
+          errored = make_frame(i % 2, IMAGE_PHANTOM, 11 + i, names[i]);
+          errored.fault = faults[i];
+          errored.fault_beat = fault_beats[i];
+          drive_frame(errored, second + i * FRAME_CYCLES);
+        end
+
+        // on the grid and back to back, but with a new size committed meanwhile
+        drive_frame(make_frame(0, IMAGE_BLOCKS, 31, "", NEW_WIDTH), last + FRAME_CYCLES,
+                    last + FRAME_CYCLES + NEW_WIDTH);
+        drive_idle();
+      end
+      begin
+        wait_until(last + 200);
+        ring.write(ADDR_FRAME_WIDTH, NEW_WIDTH);
+        ring.commit(COMMIT_SHARED);
+        settle();
+      end
+    join
+
+    // with the block empty, starts are dropped while disabled or with a width off the 64 grid,
+    // and one of the new size is taken
+    wait_until(last + latency(WIDTH) + FRAME_CYCLES + 20);
+    ring.write(ADDR_CONTROL, 0);
+    ring.commit(COMMIT_SHARED);
+    settle();
+    drive_frame(make_frame(0, IMAGE_BLOCKS, 32, "", NEW_WIDTH), cycle + 10, cycle + 10 + NEW_WIDTH);
+    drive_idle();
+    ring.write(ADDR_CONTROL, 1);
+    ring.write(ADDR_FRAME_WIDTH, NEW_WIDTH - 32);
+    ring.commit(COMMIT_SHARED);
+    settle();
+    drive_frame(make_frame(0, IMAGE_BLOCKS, 33, "", NEW_WIDTH), cycle + 10, cycle + 10 + NEW_WIDTH);
+    drive_idle();
+    ring.write(ADDR_FRAME_WIDTH, NEW_WIDTH);
+    ring.write_plane(0, SET_0X);
+    ring.commit(COMMIT_PLANE_0 | COMMIT_SHARED);
+    settle();
+    drive_frame(make_frame(0, IMAGE_BLOCKS, 8, "blocks8_p0_x_w1088", NEW_WIDTH), cycle + 11);
+    drain();
+    check_counters(4, 3, 4, 3, 4, 5, FLAG_START | FLAG_INPUT);
+    ring.write(ADDR_ERROR_FLAGS, FLAG_INPUT);
+    ring.read_check(ADDR_ERROR_FLAGS, FLAG_START, "error flags after clearing the input flag");
+    ring.read_check(ADDR_INPUT_ERRORS, 5, "input errors after clearing the flag");
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] data;
+    power_up(20, 5);
+    settle();
+
+    // every address at its reset value, in back-to-back packets
+    for (int address = 0; address < 'h100; address++)
+      ring.burst_read(address);
+    ring.burst_read('h100);
+    ring.burst_read('h7FF);
+    ring.burst_read('hFFF);
+    ring.burst_end();
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+
+    // writes with bits outside each field, then a commit of every set
+    for (int address = 0; address < 'h100; address++)
+      if (is_staging(address))
+        ring.burst_write(address, 32'hA5C3_5A3C ^ (address * 32'h0101_0101));
+    ring.burst_end();
+    ring.read_all();
+    ring.commit(COMMIT_PLANE_0 | COMMIT_PLANE_1 | COMMIT_SHARED);
+    settle();
+    ring.read_all();
+
+    // read-only and unused addresses answer and keep their values
+    for (int i = 0; i < $size(READ_ONLY_PROBE); i++)
+      ring.burst_write(READ_ONLY_PROBE[i], 32'hFFFF_FFFF);
+    ring.burst_end();
+    ring.read_all();
+    check_counters(0, 0, 0, 0, 0, 0, 0);
+    ring.read_check(ADDR_COMMIT, 0, "commit register");
+
+    // packets the node must pass unchanged, and own requests with reserved bits
+    ring.burst_flits(ring.header(OP_WRITE, 2, ADDR_PLANE_0), 32'h1111);
+    ring.burst_flits(ring.header(OP_READ, 0, ADDR_ID), 32'h2222);
+    ring.burst_flits(ring.header(OP_WRITE, 255, ADDR_PLANE_0), 32'h3333);
+    ring.burst_flits(ring.header(OP_WRITE, 1, ADDR_PLANE_0) | 32'h8000_0000, 32'h4444);
+    ring.burst_flits(ring.header(OP_READ, 1, ADDR_ID) | 32'h8000_0000, 32'h5555);
+    ring.burst_flits(ring.header(0, 1, ADDR_PLANE_0), 32'h6666);
+    ring.burst_flits(ring.header(3, 1, ADDR_PLANE_0), 32'h7777);
+    ring.burst_flits(ring.header(7, 1, ADDR_PLANE_0), 32'h8888);
+    ring.burst_flits(ring.header(OP_WRITE, 1, ADDR_PLANE_0 + 1, 8'hA5), 32'h9999);
+    ring.burst_flits(ring.header(OP_READ, 1, ADDR_PLANE_0 + 1, 8'h5A), 32'hAAAA);
+    ring.burst_end();
+    ring.read_all();
+
+    // malformed packets are dropped, never forwarded, and flagged
+    ring.read_check(ADDR_ERROR_FLAGS, 0, "error flags before malformed packets");
+    ring.flit(1, 1, ring.header(OP_WRITE, 1, ADDR_PLANE_0));
+    ring.idle(2);
+    ring.flit(1, 1, ring.header(OP_WRITE, 2, ADDR_PLANE_0));
+    ring.idle(2);
+    ring.flit(1, 1, ring.header(OP_WRITE, 1, ADDR_PLANE_0 + 2));
+    ring.flit(1, 1, ring.header(OP_WRITE, 1, ADDR_PLANE_0 + 3));
+    ring.flit(1, 0, 32'h0000_0123);
+    ring.flit(1, 0, 32'h0000_0456);
+    ring.idle(2);
+    ring.flit(1, 0, ring.header(OP_WRITE, 1, ADDR_PLANE_0));
+    ring.flit(1, 0, 32'h0000_0789);
+    ring.idle(4);
+    ring.read_all();
+    ring.idle(10);
+    ring.read_check(ADDR_ERROR_FLAGS, FLAG_RING, "error flags after malformed packets");
+    ring.write(ADDR_ERROR_FLAGS, FLAG_RING);
+    ring.read_check(ADDR_ERROR_FLAGS, 0, "error flags after clearing");
+
+    // a ring reset that cuts a write, then a read in the first cycle after it
+    ring.flit(1, 1, ring.header(OP_WRITE, 1, ADDR_PLANE_1));
+    ring.reset(4, 1);
+    ring.read_model(ADDR_PLANE_1);
+    ring.read_all();
+    settle();
+
+    // after a reset, data flits that look like a header are discarded
+    ring.reset(4);
+    ring.flit(1, 0, ring.header(OP_WRITE, 1, ADDR_PLANE_0));
+    ring.flit(1, 0, 32'h0000_1234);
+    ring.flit(1, 1, ring.header(OP_READ, 1, ADDR_PLANE_0));
+    ring.flit(1, 0, 32'h0);
+    ring.idle(4);
+
+    // a packet for another node cut by a reset, then one forwarded in the first cycle after
+    ring.flit(1, 1, ring.header(OP_READ, 3, ADDR_ID));
+    ring.reset(4, 1);
+    ring.flit(1, 1, ring.header(OP_READ, 3, ADDR_ID));
+    ring.flit(1, 0, 32'hBEEF);
+    ring.idle(4);
+    ring.read_all();
+    settle();
+    ring.read(ADDR_ERROR_FLAGS, data);
+    if ((data & ~FLAG_RING) != 0)
+      fail($sformatf("ring: error flags 0x%0h after the ring resets", data));
+  endtask
+
+  // Both resets start from a random state at their minimum lengths. The core gets a frame start
+  // in its first cycle after the reset, which must be ignored, and the ring a read, which must be
+  // answered.
+  task automatic configure_two_planes();
+    fork
+      begin
+        power_up(8, 4);
+        ring.read_model(ADDR_ID);
+      end
+      begin
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 40, ""), 8, 8 + 2 * SLOT);
+        drive_idle();
+      end
+    join
+    settle();
+    ring.read_all();
+    ring.write_plane(0, SET_0A);
+    ring.write_plane(1, SET_1A);
+    ring.write(ADDR_FRAME_WIDTH, WIDTH);
+    ring.write(ADDR_FRAME_HEIGHT, HEIGHT);
+    ring.commit(COMMIT_PLANE_0 | COMMIT_PLANE_1 | COMMIT_SHARED);
+    settle();
+  endtask
+
+  task automatic test_reset_core();
+    longint start;
+    longint reset_at;
+    configure_two_planes();
+    start = cycle + 10;
+    reset_at = start + latency(WIDTH) + 3001;
+    fork
+      begin
+        drive_frame(make_frame(0, IMAGE_BLOCKS, 3, "blocks3_p0_x0a"), start);
+        drive_frame(make_frame(1, IMAGE_EXTREME, 4, ""), start + FRAME_CYCLES, reset_at + 9);
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 41, ""), reset_at + 9, reset_at + 9 + 2 * SLOT);
+        drive_idle();
+      end
+      begin
+        // an update left in staging when the core reset comes
+        wait_until(start + FRAME_CYCLES + 300);
+        ring.write_plane(0, SET_0B);
+      end
+      begin
+        wait_cycle(reset_at);
+        core_reset(8);
+      end
+    join
+    settle();
+    for (int i = 0; i < 4; i++) begin
+      ring.read_model(ADDR_PLANE_0 + i);
+      ring.read_model(ADDR_PLANE_0 + COMMITTED_OFFSET + i);
+    end
+
+    // a core reset in each core cycle of a commit's transfer
+    for (int offset = 0; offset < 64; offset++) begin
+      fork
+        ring.commit(COMMIT_SHARED);
+        begin
+          ring.wait_commit_sampled();
+          repeat (offset)
+            @(negedge clk);
+          core_reset(8);
+        end
+      join
+      settle();
+    end
+
+    drive_frame(make_frame(0, IMAGE_BLOCKS, 3, "blocks3_p0_x0a"), cycle + 10);
+    drain();
+  endtask
+
+  task automatic test_reset_ring();
+    longint start;
+    logic [31:0] start_errors;
+    configure_two_planes();
+    start = cycle + 10;
+    fork
+      begin
+        drive_frame(make_frame(0, IMAGE_BLOCKS, 3, "blocks3_p0_x0a"), start);
+
+        // dropped, because the ring reset brought back the default size
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 42, ""), start + FRAME_CYCLES, start + FRAME_CYCLES + 2 * SLOT);
+        drive_idle();
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 1, "phantom1_p0_default"), start + FRAME_CYCLES + 4 * SLOT);
+      end
+      begin
+        wait_until(start + 3000);
+        ring.flit(1, 1, ring.header(OP_WRITE, 1, ADDR_PLANE_1));
+        ring.reset(4, 1);
+        ring.read_model(ADDR_PLANE_1);
+        settle();
+        ring.read_all();
+
+        // a ring reset in each ring cycle of a commit's transfer, while frame 0 runs
+        for (int offset = 0; offset < 8; offset++) begin
+          ring.write_plane(0, SET_0A);
+          fork
+            ring.commit(COMMIT_PLANE_0);
+            begin
+              ring.wait_commit_sampled();
+              ring.reset_after(offset, 4);
+            end
+          join
+          ring.idle(1);
+          settle();
+        end
+        ring.read_all();
+        ring.read(ADDR_START_ERRORS, start_errors);
+        wait_until(start + FRAME_CYCLES + 100);
+        ring.idle(10);
+        ring.read_check(ADDR_START_ERRORS, 16'(start_errors + 1), "start errors after the default size");
+        write_size(WIDTH, HEIGHT);
+      end
+    join
+    drain();
+  endtask
+
+  // Frame starts after the core reset ends and before the copy that follows the later release
+  // has landed must all be dropped. The core reset is asserted two ring cycles into the ring reset,
+  // so that both synchronizers have seen their resets before either ends.
+  task automatic test_reset_both();
+    longint start;
+    configure_two_planes();
+    start = cycle + 10;
+    fork
+      drive_frame(make_frame(0, IMAGE_BLOCKS, 3, ""), start);
+      begin
+        wait_until(start + 5001);
+        ring.reset(4);
+        ring.read_model(ADDR_PLANE_0);
+      end
+      begin
+        wait_until(start + 5001);
+        wait (!ring_rst_n);
+        repeat (28)
+          @(negedge clk);
+        core_reset_cutting(8);
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 43, ""), cycle, cycle + 12);
+        drive_frame(make_frame(1, IMAGE_PHANTOM, 44, ""), cycle, cycle + 2 * SLOT);
+        drive_idle();
+      end
+    join
+    settle();
+    ring.read_check(ADDR_FRAMES_IN_0, 0, "frames in, plane 0, after the ring was released last");
+    ring.read_check(ADDR_FRAMES_IN_1, 0, "frames in, plane 1, after the ring was released last");
+    ring.read_all();
+
+    // the ring released first, then the core
+    fork
+      begin
+        @(negedge clk);
+        core_reset(100);
+        drive_frame(make_frame(1, IMAGE_PHANTOM, 45, ""), cycle, cycle + 12);
+        drive_frame(make_frame(1, IMAGE_PHANTOM, 46, ""), cycle, cycle + SLOT);
+        drive_idle();
+      end
+      begin
+        ring.reset(4);
+        ring.read_model(ADDR_ID);
+      end
+    join
+    settle();
+    ring.read_check(ADDR_FRAMES_IN_1, 0, "frames in, plane 1, after the core was released last");
+    write_size(WIDTH, HEIGHT);
+    drive_frame(make_frame(0, IMAGE_PHANTOM, 1, "phantom1_p0_default"), cycle + 10);
+    drain();
+  endtask
+
+  // run
+
+  longint watchdog_cycles = 400000;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    case (test)
+      "workload": watchdog_cycles = 40000 + 3 * latency(WORKLOAD_WIDTH) + WORKLOAD_FRAMES * WORKLOAD_HEIGHT * WORKLOAD_WIDTH;
+      "input": watchdog_cycles = 400000;
+      "ring": watchdog_cycles = 80000;
+      default: watchdog_cycles = 250000;
+    endcase
+  end
+
+  always @(negedge clk)
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test, cycle));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  initial begin
+    stream.start_checking(4);
+    #1;
+    case (test)
+      "workload": test_workload();
+      "params": test_params();
+      "input": test_input();
+      "ring": test_ring();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+    ring.idle(4);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("%s: %0d frames checked", test, stream.frames_done);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
