@@ -2,8 +2,8 @@ Azolla-WDN interface
 ====================
 
 This is what is seen at the ports and registers of ``azolla_wdn``. Times are in
-cycles of the clock named, counted from the rising edge at which a value is
-sampled.
+cycles of the clock named. An input is timed at the rising edge that samples
+it, and an output at the rising edge after which it is on the port.
 
 Ports
 -----
@@ -80,7 +80,8 @@ Width and height come from the committed shared registers. W is a multiple of
 64 from 1024 to 2048 and H a multiple of 16 from 32 to 2048.
 
 The output stream has the same format. The first output beat of a frame
-leaves exactly ``LATENCY = 33·W/2 + 96`` cycles after its first input beat
+is on the port exactly ``LATENCY = 33·W/2 + 96`` cycles after the edge that
+sampled its first input beat
 (33,888 cycles at W = 2048), and its H·W/4 beats follow one every other cycle
 with no gap. TID on the output is the frame's plane. ``m_axis_tvalid`` is 0
 between frames.
@@ -113,9 +114,9 @@ Once a frame is accepted it always leaves complete, with H lines on time. Any
 of these ends its input early: ``s_axis_tvalid`` 0 on a beat cycle, a beat on
 the cycle between two beat cycles, TUSER 1 on any beat but the first, TLAST 0
 on the last beat of a line, or TLAST 1 on another beat. The first such error
-increments the input error counter and sets its flag, and every later pixel of
-that frame is taken as 0 at the normal cadence, from the beat at which the
-error is found (for a beat off the cadence, from the next regular beat). Beats are then ignored until
+increments the input error counter and sets its flag, and the faulty beat and
+every later pixel of that frame are taken as 0 at the normal cadence (for a
+beat off the cadence, from the next regular beat). Beats are then ignored until
 the frame's last beat cycle has passed. A TUSER inside a frame never starts a
 frame.
 
@@ -146,7 +147,7 @@ A flit sampled from ``ring_in`` on a ring clock edge is driven on ``ring_out``
 from the second edge after it, so the next node samples it three edges after
 this node did. A request addressed to this node is answered in place: its header
 leaves with the response bit set, and its data flit carries the read data (for
-a read) or the data written (for a write). Responses and packets for other
+a read) or the data flit as received (for a write). Responses and packets for other
 nodes pass unchanged. A header that is not followed by a data flit in the next
 cycle, or a data flit without a header before it, is dropped, counted in the
 ring error flag, and never forwarded. After a ring reset the node discards
@@ -311,13 +312,15 @@ Where requests meet
        starts, so a later commit or write never changes a transfer in
        progress.
    * - Core reset alone
-     - Output stops within three cycles on a beat boundary; frames in flight
+     - Output stops by the fourth core clock edge after ``rst_n`` falls, on a
+       beat boundary; frames in flight
        are lost; the ring keeps its registers; after the reset the committed
        bank is copied and frame starts wait for it.
    * - Ring reset alone
      - Registers return to defaults; frames in flight keep their set; the
        default bank is copied to the core after the reset and frame starts wait
-       for it. A packet cut by the reset is not answered.
+       for it. Flits that enter during the reset, or a packet cut by it, may
+       still be forwarded or answered, but none of them takes effect.
    * - Both resets together
      - Both of the above; the copy follows the later release.
    * - Beat in the first cycle after a core reset ends

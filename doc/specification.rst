@@ -432,12 +432,12 @@ clock edge as an ordinary timed path and a reset cuts a transfer without
 altering it. Core flops use synchronous reset because the ASAP7 scan flops have
 no asynchronous reset.
 
-* A core reset alone stops the output within three core cycles of ``rst_n``
-  falling, on a beat boundary, drops every frame in flight and keeps the
+* A core reset alone stops the output by the fourth core clock edge after
+  ``rst_n`` falls, on a beat boundary, drops every frame in flight and keeps the
   ring's registers. While it lasts ``s_axis`` accepts nothing.
 * A ring reset alone returns the staging and committed registers to their
-  defaults, ignores ``ring_in`` while it lasts, and leaves frames in flight on
-  the contexts they started with.
+  defaults, lets no flit that enters while it lasts take effect, and leaves
+  frames in flight on the contexts they started with.
 * After either reset ends the whole committed bank is copied to the core
   shadow, and no frame start is accepted until that copy has landed.
 * Every handshake between the domains is four-phase and level-based, so it

@@ -1,0 +1,47 @@
+include = "signoff/azolla_wdn.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/azolla_wdn/synth/synth.v"
+def = "build/azolla_wdn/final/final.def"
+gds = "build/azolla_wdn/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after the floorplan and are stitched after global placement"
+
+# ring bank to the core shadow
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_config_cdc.ring_reset_marker", "u_config_cdc.status_acknowledge"]
+reason = "four-phase handshake levels of the configuration and status transfers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.acknowledge", "u_config_cdc.core_config_valid", "u_config_cdc.status_request"]
+reason = "four-phase handshake levels returning to the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.transfer_data"]
+reason = "bank held stable while the request is high; captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.status_data"]
+reason = "status snapshot held stable while the status request is high; captured on the synchronized request"
