@@ -23,7 +23,8 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# the stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out/stages
 
 report_results > $out/synth_report.txt
 report_estimate > $out/synth_estimate.txt
