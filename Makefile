@@ -129,3 +129,91 @@ regions: place
 
 clean-stages:
 	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/scan $(B)/place
+
+# unit testbenches, each in its own folder
+UNIT_BUILD := $(B)/unit
+
+include tools/simulation.mk
+include tests/unit/ring/ring.mk
+include tests/unit/stabilizer/stabilizer.mk
+
+.PHONY: unit unit-full unit-lifting unit-shrink unit-store unit-store-full
+
+unit: unit-lifting unit-shrink unit-store unit-ring unit-stabilizer
+
+unit-full: unit-lifting unit-shrink unit-store-full unit-ring unit-stabilizer
+
+unit-lifting:
+	tests/unit/lifting/run.sh $(UNIT_BUILD)/lifting
+
+unit-shrink:
+	tests/unit/shrink/run.sh $(UNIT_BUILD)/shrink
+
+# Levels 1 and 3 cover the narrowest and the widest ring layout, and the
+# overwrite case must stop on the live-row assertion. Every width and seed of
+# the three levels runs in unit-full.
+STORE_BUILD := $(UNIT_BUILD)/store
+
+unit-store:
+	@mkdir -p $(STORE_BUILD)
+	$(call SIM_TEST,tb_detail_store,tests/unit/store/files.f,$(call SIM_PARAMETER,LEVEL=1) +width=2048 +seed=1 +rounds=48) \
+	  > $(STORE_BUILD)/level1.log 2>&1 || { tail -20 $(STORE_BUILD)/level1.log; exit 1; }
+	grep "PASS store level 1" $(STORE_BUILD)/level1.log
+	$(call SIM_TEST,tb_detail_store,tests/unit/store/files.f,$(call SIM_PARAMETER,LEVEL=3) +width=2048 +seed=1 +rounds=24) \
+	  > $(STORE_BUILD)/level3.log 2>&1 || { tail -20 $(STORE_BUILD)/level3.log; exit 1; }
+	grep "PASS store level 3" $(STORE_BUILD)/level3.log
+	! $(call SIM_TEST,tb_detail_store,tests/unit/store/files.f,$(call SIM_PARAMETER,LEVEL=1) +overwrite +rounds=8) \
+	  > $(STORE_BUILD)/overwrite.log 2>&1
+	grep -m1 "read asks for" $(STORE_BUILD)/overwrite.log
+
+unit-store-full:
+	tests/unit/store/run.sh $(UNIT_BUILD)/store_full
+
+# four-state run of the top: no control output may be unknown after reset
+FOURSTATE_BUILD := $(B)/fourstate
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: fourstate
+
+fourstate:
+	@mkdir -p $(FOURSTATE_BUILD)
+	printf '%s\n' $(RTL) tb/fakeram_256x128.sv tests/fourstate/azolla_wdn_fourstate_tb.sv > $(FOURSTATE_BUILD)/files.f
+	echo "$(call SIM_LIBRARY,$(CELL_MODELS))" >> $(FOURSTATE_BUILD)/files.f
+	$(call SIM_TEST,azolla_wdn_fourstate_tb,$(FOURSTATE_BUILD)/files.f,) \
+	  > $(FOURSTATE_BUILD)/sim.log 2>&1 || { tail -20 $(FOURSTATE_BUILD)/sim.log; exit 1; }
+	grep "^TEST PASS" $(FOURSTATE_BUILD)/sim.log
+
+# sign-off runs
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff-quick signoff-mutants signoff-early
+
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(B)/signoff/quick
+
+signoff-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff/mutants
+
+signoff-early: early-def
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(B)/signoff/early
+
+# placed netlist and its equivalence with the RTL
+include tools/equivalence.mk
+
+.PHONY: netlist equivalence
+
+netlist: place
+	@mkdir -p $(B)/netlist
+	NETLIST_DB=$(B)/place/$(TOP).odb NETLIST_DIR=$(B)/netlist \
+	  $(PNR_RUN) scripts/write_netlist.tcl > $(B)/netlist/netlist.log 2>&1 || { tail -20 $(B)/netlist/netlist.log; exit 1; }
+
+equivalence: netlist
+	rm -rf $(B)/equivalence
+	mkdir -p $(B)/equivalence/in
+	$(call EQUIV_REF,$(B)/equivalence) > $(B)/equivalence/ref.log 2>&1 || { tail -20 $(B)/equivalence/ref.log; exit 1; }
+	cp $(B)/netlist/$(TOP)_functional.v $(B)/equivalence/in/net.v
+	cp -rl $(B)/synth/stages $(B)/equivalence/in/stages
+	printf '%s\n' "$$EQUIV_JOB" > $(B)/equivalence/job.yaml
+	cd $$(realpath $(B)/equivalence) && $(EQUIV_RUN) > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	tail -5 $(B)/equivalence/run.log

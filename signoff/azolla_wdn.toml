@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/azolla_wdn/synth/synth.v"
-def = "build/azolla_wdn/final/final.def"
-gds = "build/azolla_wdn/final/final.gds"
+synth = "build/synth/azolla_wdn.v"
+def = "build/final/azolla_wdn.def"
+gds = "build/final/azolla_wdn.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,214 @@
+Azolla-WDN verification
+=======================
+
+The block is checked against the bit-exact reference model at three levels:
+the model's own tests, unit testbenches of the datapath and control blocks,
+and the self-checking top-level testbench that sign-off runs. The layout is
+checked for its constraints, its floorplan and scan targets, and its
+equivalence with the RTL. Every check below runs from make, and
+``scripts/ci.sh`` runs them in order on every landing. The tools behind each
+target are listed in ``tools/README.rst``.
+
+Landing checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Make target
+     - What it covers
+   * - Model tests
+     - (pytest on ``model/tests``)
+     - Lifting, shrinkage, register and schedule functions of the reference
+       model.
+   * - Unit tests
+     - ``unit``
+     - Lifting, detail store, shrinkage core, register ring and stabilizer
+       against their own models.
+   * - Four-state run
+     - ``fourstate``
+     - No control output of the top is unknown after reset.
+   * - Sign-off, lock, design and bench
+     - ``signoff-quick``
+     - The locked limits, the design description and the seven runs of the
+       top-level testbench.
+   * - Flow to placement
+     - ``place``
+     - Synthesis, floorplan, power grid, scan insertion and placement at full
+       size.
+   * - Floorplan and scan targets
+     - ``check-floorplan``
+     - Utilization, keep-outs, pin sides, macro orientation, scan chains and
+       routing layers of the placed design.
+   * - Early sign-off
+     - ``signoff-early``
+     - Constraints of both modes at every corner, exceptions and taps, on the
+       placed DEF.
+   * - Equivalence
+     - ``equivalence``
+     - The placed, scan-stitched netlist against the RTL.
+
+Each build folder sits under ``build/``, which make creates. A sign-off run
+writes to ``build/signoff/quick`` or ``build/signoff/early``.
+
+Unit testbenches
+----------------
+
+Each testbench has its own folder under ``build/unit/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Testbench
+     - Cases in ``unit``
+   * - ``unit-lifting``
+     - ``tests/unit/lifting``
+     - Three frames of 1024 x 32 through the forward and inverse transform.
+   * - ``unit-shrink``
+     - ``tests/unit/shrink``
+     - The shared core (three register sets, 16 bits) and a level-one core
+       (one set, 14 bits).
+   * - ``unit-store``
+     - ``tests/unit/store``
+     - Levels 1 and 3 at width 2048 with seed 1, and the overwrite case.
+   * - ``unit-ring``
+     - ``tests/unit/ring``
+     - All registers in four states, then again from a random start of the
+       ring, the configuration crossing and the synchronizers.
+   * - ``unit-stabilizer``
+     - ``tests/unit/stabilizer``
+     - The forward and inverse transforms against the model's vectors.
+
+Levels 1 and 3 of the detail store cover its narrowest and widest ring
+layouts. The overwrite case reads a row after its ring position was taken by
+a newer row, and it passes only when the store's live-row assertion stops the
+run. ``make unit-full`` runs the whole store set instead: levels 1, 2 and 3
+at widths 1024 and 2048 with seeds 1 to 3, built in Verilator, which takes
+about 15 minutes because each level is a separate large model.
+
+Four-state run
+--------------
+
+``tests/fourstate/azolla_wdn_fourstate_tb.sv`` drives the top from known
+inputs with ``scan_en`` at 0. Both resets are held for 6 ring cycles and
+released, a read of ``ID`` goes round the ring, and a frame start with eight
+more beats follows at the normal cadence. The run lasts about 750 core cycles
+after the resets.
+
+Every rising edge of ``clk`` after ``rst_n`` is released samples
+``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tid`` and
+``scan_out``, and every rising edge of ``ring_clk`` after ``ring_rst_n`` is
+released samples ``ring_out_valid`` and ``ring_out_first``. Any unknown bit
+fails the run, as does a missing ring response or any failed assertion of the
+RTL.
+
+The check was seen to fail on a copy of the RTL in which ``m_axis_tlast`` of
+the top was left unconnected: all 746 sampled core edges reported the output
+as unknown.
+
+Equivalence
+-----------
+
+The placed database is written out as a netlist (``make netlist``), once
+whole and once without the scan outputs. The reference is written from the
+RTL, also without ``scan_out``, and the check proves the two equal with
+``scan_en`` held at 0. Registers are matched freely, the 36 SRAM macros are
+compared at their pins, and the synthesis stages guide the search. Both clocks
+are listed, so glitches and clock crossings are not checked here. An X of the
+RTL, which arises where small tables are read past their end, may match
+either value. Only a proof passes, and a run that ends without an answer
+fails.
+
+Run times
+---------
+
+The times below come from a clean checkout of 94c8a79 with the top-level RTL
+and testbench of the working tree, run on one machine with at most six
+threads at a time (four for placement). CI gives placement eight threads and
+the sign-off runs six jobs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Time
+     - Result
+   * - Model tests
+     - 4 s
+     - 90 passed
+   * - ``unit``
+     - 1 min 8 s
+     - passed
+   * - ``fourstate``
+     - 2 s
+     - failed on RTL assertions, no unknown control output
+   * - ``signoff-quick``
+     - 8 min 5 s (four jobs), 7 min 10 s (six jobs)
+     - SIGNOFF FAIL, all seven testbench runs failed
+   * - ``place``
+     - 6 min 22 s
+     - placed, worst setup slack 19 ps
+   * - ``check-floorplan``
+     - 25 s
+     - all checks passed
+   * - ``signoff-early``
+     - 20 min 5 s (four jobs), 19 min 24 s (six jobs)
+     - SIGNOFF PARTIAL, every judged check passed
+   * - ``equivalence``
+     - 2 min 57 s (two threads), 2 min 22 s (six threads)
+     - equivalent
+
+A second pass of ``scripts/ci.sh`` on the same checkout, with placement
+already built and six threads, took 29 minutes 42 seconds and ended with
+``ci: 6 passed, 2 failed``. From a clean checkout, placement with eight
+threads and the first build of the unit testbenches add about 7 minutes.
+
+The seven testbench runs took 168 s together, and building the testbench in
+Verilator about 5 minutes. The workload and parameter runs saw the first
+output beat one cycle earlier than the model (33,887 cycles against 33,888),
+the ring and reset runs saw a response flit missing at the edge where it was
+due, and the input run stopped on the line-store assertion ``a_row_found``.
+
+The four-state run fails on assertions of ``wdn_lift_lines``, whose paired
+read lanes compare unknown values in every cycle, and on assertions of the
+store ports, the ring map and ``wdn_lift_lines`` in the first two core cycles,
+while their synchronized reset is still unknown. The control outputs stay
+known throughout.
+
+Early sign-off time
+-------------------
+
+The early run took 20 minutes. Its first minute judges the taps. The timer
+then runs the two modes at the three corners, about 3.5 minutes each, and
+with four jobs these ran in two waves of 3.5 minutes. The audit of each mode
+at the slow corner follows, in one thread: 9 minutes for the functional mode
+and 12 for the shift mode. Of the 12 minutes, about 3.5 went to reading the
+design and listing 112,000 register data pins, 2 to the search for
+unconstrained pins, 3 to tracing the ports and the clock pairs before the
+exceptions, with the coverage of each exception, and 3.5 to the same after
+them and to the 117,000 timed endpoints.
+
+The audit grows with the number of registers and endpoints, not with the
+exceptions, whose coverage is a small part of it. No constraint can be
+dropped or narrowed to shorten it, and the single-threaded audit of the shift
+mode sets the length of the run.
+
+A second run with six jobs took 19 minutes 24 seconds. The six timer runs
+then went in one wave of 4.7 minutes, but the audits took 10 and 12 minutes
+beside them, so the gain was under a minute.
+
+Outside CI
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Covers
+   * - ``unit-full``
+     - Every unit testbench, with the full store set.
+   * - ``signoff-mutants``
+     - Mutants of the RTL against the top-level testbench, in
+       ``build/signoff/mutants``. It joins CI once the testbench passes.
