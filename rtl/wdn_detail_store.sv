@@ -344,6 +344,13 @@ module wdn_detail_store
   assign parent_rd_data = read_value[19:17];
   assign inv_rd_data = read_value[25:20];
 
+  // the frame width, registered here as the read ports sit far from the sequencer
+  logic [11:0] width_q;
+
+  always_ff @(posedge clk) begin
+    width_q <= frame_bus.width;
+  end
+
   // frame bases, one map for the raw rings and one for the shrunk rings,
   // which have the same row counts within each group
   for (genvar g = 0; g < 2; g++) begin : g_map
@@ -394,9 +401,30 @@ module wdn_detail_store
       assign lane_step[l] = stream_step[engine_stream(e, l)];
     end
 
+    logic                    now_writer_active;
+    logic [3:0]              now_writer_position;
+    logic [6:0]              now_writer_words;
+
     assign engine_start[e] = |lane_start;
-    assign ring_now = RING_OF_LANE[engine_lane[e]];
     assign engine_ring[e] = ring_now;
+
+    // the lane and ring selects cover only the lanes and rings that exist
+    always_comb begin
+      ring_now = RING_OF_LANE[0];
+      for (int l = 1; l < LANES; l++) begin
+        if (engine_lane[e] == 2'(l)) ring_now = RING_OF_LANE[l];
+      end
+      now_writer_active = 1'b0;
+      now_writer_position = '0;
+      now_writer_words = '0;
+      for (int r = 0; r < RINGS; r++) begin
+        if (ring_now == 3'(r)) begin
+          now_writer_active = writer_active[r];
+          now_writer_position = writer_position[r];
+          now_writer_words = writer_words[r];
+        end
+      end
+    end
 
     if (write_engine(e)) begin : g_write
       logic [LANES-1:0]        lane_last;
@@ -453,7 +481,7 @@ module wdn_detail_store
       ) u_port (
         .clk             (clk),
         .rst_n           (rst_n),
-        .frame_width     (frame_bus.width),
+        .frame_width     (width_q),
         .ring_base       (ring_base[R]),
         .start           (lane_start),
         .frame           (lane_frame),
@@ -466,9 +494,9 @@ module wdn_detail_store
         .grant           (engine_grant[e]),
         .deliver         (engine_deliver[e]),
         .deliver_data    (engine_deliver_data[e]),
-        .writer_active   (writer_active[ring_now]),
-        .writer_position (writer_position[ring_now]),
-        .writer_words    (writer_words[ring_now]),
+        .writer_active   (now_writer_active),
+        .writer_position (now_writer_position),
+        .writer_words    (now_writer_words),
         .ready           (engine_ready[e]),
         .access          (engine_access[e]),
         .access_position (engine_position[e]),
@@ -537,9 +565,11 @@ module wdn_detail_store
     logic [127:0]            rdata;
 
     for (genvar i = 0; i < PORTS; i++) begin : g_port
-      assign bank_request[i] = engine_request[LIST[i]] && (engine_macro[LIST[i]] == 5'(m));
-      assign bank_address[i] = engine_address[LIST[i]][7:0];
-      assign bank_write_data[i] = engine_write_data[LIST[i]];
+      localparam int E = int'(LIST[i]);
+
+      assign bank_request[i] = engine_request[E] && (engine_macro[E] == 5'(m));
+      assign bank_address[i] = engine_address[E][7:0];
+      assign bank_write_data[i] = engine_write_data[E];
     end
 
     wdn_store_bank #(
@@ -567,8 +597,8 @@ module wdn_detail_store
       macro_grant[m] = '0;
       macro_deliver[m] = '0;
       for (int i = 0; i < PORTS; i++) begin
-        macro_grant[m][LIST[i]] = bank_grant[i];
-        macro_deliver[m][LIST[i]] = bank_deliver[i];
+        macro_grant[m][int'(LIST[i])] = bank_grant[i];
+        macro_deliver[m][int'(LIST[i])] = bank_deliver[i];
       end
     end
 

@@ -65,14 +65,38 @@ module wdn_lift_fwd
     end
   endfunction
 
-  logic [10:0] pair_limit;
-  logic [10:0] last_job;
-  logic [15:0] mirror_age;
+  // frame bus copies
+  // The sizes and the frame table change only at a frame accept or a slot
+  // start, so each is registered here before any arithmetic on it.
+  logic [11:0]             width_q;
+  logic [11:0]             height_q;
+  logic [SLOT_BITS-1:0]    slot_index_q;
+  logic [FRAMES-1:0][15:0] entry_start_q;
+  logic [FRAMES-1:0]       entry_valid_q;
+  logic [10:0]             pair_limit;
+  logic [10:0]             last_job;
+  logic [15:0]             mirror_age;
 
   always_ff @(posedge clk) begin
-    pair_limit <= 11'(frame_bus.width >> LEVEL) - 11'd1;
-    last_job <= 11'(frame_bus.height >> LEVEL) - 11'd1;
-    mirror_age <= 16'(frame_bus.height) + MIRROR_SLOT;
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+    end else begin
+      for (int f = 0; f < FRAMES; f++) begin
+        entry_valid_q[f] <= frame_bus.frames[f].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    width_q <= frame_bus.width;
+    height_q <= frame_bus.height;
+    slot_index_q <= frame_bus.slot_index;
+    for (int f = 0; f < FRAMES; f++) begin
+      entry_start_q[f] <= frame_bus.frames[f].start_slot;
+    end
+    pair_limit <= 11'(width_q >> LEVEL) - 11'd1;
+    last_job <= 11'(height_q >> LEVEL) - 11'd1;
+    mirror_age <= 16'(height_q) + MIRROR_SLOT;
   end
 
   // pair framing
@@ -127,7 +151,7 @@ module wdn_lift_fwd
       frame_a_q <= in_frame;
       data_a_q <= in_data;
       slot_a_q <= frame_bus.slot_index[10:0];
-      start_a_q <= frame_bus.frames[in_frame].start_slot[10:0];
+      start_a_q <= entry_start_q[in_frame][10:0];
     end
 
     always_ff @(posedge clk) begin
@@ -284,7 +308,7 @@ module wdn_lift_fwd
   // mirrored last step
   // It runs at the offset of the frame's own rows, so a next frame's first
   // row, arriving in the same slot, writes each word after the step read it.
-  logic [FRAMES-1:0][15:0] age_q;
+  logic [FRAMES-1:0][15:0] mirror_slot_q;
   logic                    mirror_due_q;
   logic [1:0]              mirror_frame_q;
   logic                    fire_q;
@@ -296,7 +320,7 @@ module wdn_lift_fwd
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < FRAMES; f++) begin
-      age_q[f] <= frame_bus.slot_index - frame_bus.frames[f].start_slot;
+      mirror_slot_q[f] <= entry_start_q[f] + mirror_age;
     end
   end
 
@@ -308,7 +332,7 @@ module wdn_lift_fwd
       if (frame_bus.slot_cycle == CYCLE_BITS'(1)) begin
         mirror_due_q <= 1'b0;
         for (int f = 0; f < FRAMES; f++) begin
-          if (frame_bus.frames[f].valid && (age_q[f] == mirror_age)) begin
+          if (entry_valid_q[f] && (slot_index_q == mirror_slot_q[f])) begin
             mirror_due_q <= 1'b1;
           end
         end
@@ -322,7 +346,7 @@ module wdn_lift_fwd
   always_ff @(posedge clk) begin
     if (frame_bus.slot_cycle == CYCLE_BITS'(1)) begin
       for (int f = 0; f < FRAMES; f++) begin
-        if (frame_bus.frames[f].valid && (age_q[f] == mirror_age)) begin
+        if (entry_valid_q[f] && (slot_index_q == mirror_slot_q[f])) begin
           mirror_frame_q <= 2'(f);
         end
       end

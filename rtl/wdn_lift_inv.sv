@@ -72,12 +72,42 @@ module wdn_lift_inv
     end
   endfunction
 
-  logic [10:0] column_limit;
-  logic [15:0] last_step;
+  // frame bus copies
+  // The sizes and the frame table change only at a frame accept or a slot
+  // start, so each is registered here before any arithmetic on it.
+  logic [11:0]             width_q;
+  logic [11:0]             height_q;
+  logic [SLOT_BITS-1:0]    slot_index_q;
+  logic [FRAMES-1:0][15:0] entry_start_q;
+  logic [FRAMES-1:0]       entry_valid_q;
+  logic [FRAMES-1:0]       age_valid_q;
+  logic [FRAMES-1:0]       offset_valid_q;
+  logic [10:0]             column_limit;
+  logic [15:0]             last_step;
 
   always_ff @(posedge clk) begin
-    column_limit <= 11'(frame_bus.width >> LEVEL) - 11'd1;
-    last_step <= 16'(frame_bus.height >> LEVEL);
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+      age_valid_q <= '0;
+      offset_valid_q <= '0;
+    end else begin
+      for (int f = 0; f < FRAMES; f++) begin
+        entry_valid_q[f] <= frame_bus.frames[f].valid;
+      end
+      age_valid_q <= entry_valid_q;
+      offset_valid_q <= age_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    width_q <= frame_bus.width;
+    height_q <= frame_bus.height;
+    slot_index_q <= frame_bus.slot_index;
+    for (int f = 0; f < FRAMES; f++) begin
+      entry_start_q[f] <= frame_bus.frames[f].start_slot;
+    end
+    column_limit <= 11'(width_q >> LEVEL) - 11'd1;
+    last_step <= 16'(height_q >> LEVEL);
   end
 
   // jobs of this slot
@@ -90,9 +120,27 @@ module wdn_lift_inv
 
   always_ff @(posedge clk) begin
     for (int f = 0; f < FRAMES; f++) begin
-      age_q[f] <= frame_bus.slot_index - frame_bus.frames[f].start_slot;
+      age_q[f] <= slot_index_q - entry_start_q[f];
       step_offset_q[f] <= age_q[f] - STEP_SLOT;
       emit_offset_q[f] <= age_q[f] - EMIT_SLOT;
+    end
+  end
+
+  // The flags and the frame and row of each job come from the same hits. A
+  // finished frame stays in the table for a slot after its last emitted row,
+  // and its next even offset must not name a row past the end.
+  logic [FRAMES-1:0]       step_hit;
+  logic [FRAMES-1:0][15:0] step_number;
+  logic [FRAMES-1:0]       emit_hit;
+
+  always_comb begin
+    for (int f = 0; f < FRAMES; f++) begin
+      step_number[f] = step_offset_q[f] >> STEP_SHIFT;
+      step_hit[f] = offset_valid_q[f] && !step_offset_q[f][15]
+                    && (step_offset_q[f][STEP_SHIFT-1:0] == '0)
+                    && (step_number[f] <= last_step);
+      emit_hit[f] = (LEVEL == 1) && offset_valid_q[f] && !emit_offset_q[f][15]
+                    && !emit_offset_q[f][0] && ((emit_offset_q[f] >> 1) < last_step);
     end
   end
 
@@ -111,7 +159,8 @@ module wdn_lift_inv
   logic        decide;
   logic        issue_q;
 
-  assign decide = (frame_bus.slot_cycle == CYCLE_BITS'(2));
+  // the offsets above settle in cycle 3 of the slot
+  assign decide = (frame_bus.slot_cycle == CYCLE_BITS'(3));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,20 +179,17 @@ module wdn_lift_inv
         next_top_q <= 1'b0;
         next_mirror_q <= 1'b0;
         for (int f = 0; f < FRAMES; f++) begin
-          if (frame_bus.frames[f].valid && !step_offset_q[f][15]
-              && (step_offset_q[f][STEP_SHIFT-1:0] == '0)
-              && ((step_offset_q[f] >> STEP_SHIFT) <= last_step)) begin
-            if ((step_offset_q[f] >> STEP_SHIFT) != 16'd0) begin
+          if (step_hit[f]) begin
+            if (step_number[f] != 16'd0) begin
               next_upper_q <= 1'b1;
-              next_mirror_q <= ((step_offset_q[f] >> STEP_SHIFT) == last_step);
+              next_mirror_q <= (step_number[f] == last_step);
             end
-            if ((step_offset_q[f] >> STEP_SHIFT) != last_step) begin
+            if (step_number[f] != last_step) begin
               next_lower_q <= 1'b1;
-              next_top_q <= ((step_offset_q[f] >> STEP_SHIFT) == 16'd0);
+              next_top_q <= (step_number[f] == 16'd0);
             end
           end
-          if ((LEVEL == 1) && frame_bus.frames[f].valid && !emit_offset_q[f][15]
-              && !emit_offset_q[f][0] && ((emit_offset_q[f] >> 1) < last_step)) begin
+          if (emit_hit[f]) begin
             next_emit_q <= 1'b1;
           end
         end
@@ -153,21 +199,19 @@ module wdn_lift_inv
 
   always_ff @(posedge clk) begin
     if (decide) begin
-      next_parity_q <= frame_bus.slot_index[0];
+      next_parity_q <= slot_index_q[0];
       for (int f = 0; f < FRAMES; f++) begin
-        if (frame_bus.frames[f].valid && !step_offset_q[f][15]
-            && (step_offset_q[f][STEP_SHIFT-1:0] == '0)
-            && ((step_offset_q[f] >> STEP_SHIFT) <= last_step)) begin
-          if ((step_offset_q[f] >> STEP_SHIFT) != 16'd0) begin
+        if (step_hit[f]) begin
+          if (step_number[f] != 16'd0) begin
             next_upper_frame_q <= 2'(f);
-            next_upper_step_q <= 11'(step_offset_q[f] >> STEP_SHIFT);
+            next_upper_step_q <= 11'(step_number[f]);
           end
-          if ((step_offset_q[f] >> STEP_SHIFT) != last_step) begin
+          if (step_number[f] != last_step) begin
             next_lower_frame_q <= 2'(f);
-            next_lower_step_q <= 11'(step_offset_q[f] >> STEP_SHIFT);
+            next_lower_step_q <= 11'(step_number[f]);
           end
         end
-        if (frame_bus.frames[f].valid && !emit_offset_q[f][15] && !emit_offset_q[f][0]) begin
+        if (emit_hit[f]) begin
           next_emit_frame_q <= 2'(f);
           next_emit_row_q <= 11'(emit_offset_q[f]);
         end

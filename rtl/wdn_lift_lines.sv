@@ -112,39 +112,41 @@ module wdn_lift_lines (
 );
 
   // lanes 0 and 1 of a pair carry the L and H halves of one row
+  // An unknown reset in the first cycles counts as asserted, and a row number
+  // is compared only with its start, because the row registers are not reset.
   for (genvar k = 0; k < 2; k++) begin : g_pair_check
-    a_n01 : assert property (@(posedge clk) disable iff (!rst_n)
-      {n01_rd_start[2 * k], n01_rd_pop[2 * k], n01_rd_row[2 * k]}
-      == {n01_rd_start[2 * k + 1], n01_rd_pop[2 * k + 1], n01_rd_row[2 * k + 1]})
+    a_n01 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      ({n01_rd_start[2 * k], n01_rd_pop[2 * k]} == {n01_rd_start[2 * k + 1], n01_rd_pop[2 * k + 1]})
+      && (!n01_rd_start[2 * k] || (n01_rd_row[2 * k] == n01_rd_row[2 * k + 1])))
       else $error("level-one row read lanes %0d and %0d are out of step", 2 * k, 2 * k + 1);
 
-    a_n23 : assert property (@(posedge clk) disable iff (!rst_n)
-      {n23_rd_start[2 * k], n23_rd_pop[2 * k], n23_rd_row[2 * k]}
-      == {n23_rd_start[2 * k + 1], n23_rd_pop[2 * k + 1], n23_rd_row[2 * k + 1]})
+    a_n23 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      ({n23_rd_start[2 * k], n23_rd_pop[2 * k]} == {n23_rd_start[2 * k + 1], n23_rd_pop[2 * k + 1]})
+      && (!n23_rd_start[2 * k] || (n23_rd_row[2 * k] == n23_rd_row[2 * k + 1])))
       else $error("level-two row read lanes %0d and %0d are out of step", 2 * k, 2 * k + 1);
 
-    a_s6 : assert property (@(posedge clk) disable iff (!rst_n)
-      {s6_fwd_rd_start[2 * k], s6_fwd_rd_pop[2 * k], s6_fwd_rd_row[2 * k]}
-      == {s6_fwd_rd_start[2 * k + 1], s6_fwd_rd_pop[2 * k + 1], s6_fwd_rd_row[2 * k + 1]})
+    a_s6 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      ({s6_fwd_rd_start[2 * k], s6_fwd_rd_pop[2 * k]} == {s6_fwd_rd_start[2 * k + 1], s6_fwd_rd_pop[2 * k + 1]})
+      && (!s6_fwd_rd_start[2 * k] || (s6_fwd_rd_row[2 * k] == s6_fwd_rd_row[2 * k + 1])))
       else $error("level-three row read lanes %0d and %0d are out of step", 2 * k, 2 * k + 1);
 
-    a_state1 : assert property (@(posedge clk) disable iff (!rst_n)
-      {state1_rd_start[2 * k], state1_rd_pop[2 * k], state1_rd_row[2 * k]}
-      == {state1_rd_start[2 * k + 1], state1_rd_pop[2 * k + 1], state1_rd_row[2 * k + 1]})
+    a_state1 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      ({state1_rd_start[2 * k], state1_rd_pop[2 * k]} == {state1_rd_start[2 * k + 1], state1_rd_pop[2 * k + 1]})
+      && (!state1_rd_start[2 * k] || (state1_rd_row[2 * k] == state1_rd_row[2 * k + 1])))
       else $error("level-one state read lanes %0d and %0d are out of step", 2 * k, 2 * k + 1);
   end
 
-  a_state2 : assert property (@(posedge clk) disable iff (!rst_n)
-    {state2_rd_start[0], state2_rd_pop[0], state2_rd_row[0]}
-    == {state2_rd_start[1], state2_rd_pop[1], state2_rd_row[1]})
+  a_state2 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ({state2_rd_start[0], state2_rd_pop[0]} == {state2_rd_start[1], state2_rd_pop[1]})
+    && (!state2_rd_start[0] || (state2_rd_row[0] == state2_rd_row[1])))
     else $error("level-two state read lanes are out of step");
 
-  a_state3 : assert property (@(posedge clk) disable iff (!rst_n)
-    {state3_rd_start[0], state3_rd_pop[0], state3_rd_row[0]}
-    == {state3_rd_start[1], state3_rd_pop[1], state3_rd_row[1]})
+  a_state3 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ({state3_rd_start[0], state3_rd_pop[0]} == {state3_rd_start[1], state3_rd_pop[1]})
+    && (!state3_rd_start[0] || (state3_rd_row[0] == state3_rd_row[1])))
     else $error("level-three state read lanes are out of step");
 
-  a_writes : assert property (@(posedge clk) disable iff (!rst_n)
+  a_writes : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ({n01_wr_start[0], n01_wr_push[0], n01_wr_last[0]} == {n01_wr_start[1], n01_wr_push[1], n01_wr_last[1]})
     && ({n23_wr_start[0], n23_wr_push[0], n23_wr_last[0]} == {n23_wr_start[1], n23_wr_push[1], n23_wr_last[1]})
     && ({s6_fwd_wr_start[0], s6_fwd_wr_push[0], s6_fwd_wr_last[0]}

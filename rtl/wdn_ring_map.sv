@@ -10,6 +10,8 @@ module wdn_ring_map #(
   output logic [3:0][3:0] base
 );
 
+  logic [11:0] height_q;
+  logic        load_q;
   logic [3:0]  next_base_q;
   logic [10:0] rows_q;
   logic [3:0]  remainder_q;
@@ -19,7 +21,9 @@ module wdn_ring_map #(
   logic [4:0]  advanced;
 
   // rows per frame mod RING_ROWS, one bit a cycle from the top. Frame starts
-  // are at least 32 slots apart, so the reduction has ample time.
+  // are at least 32 slots apart, so the reduction has ample time. The height
+  // changes in the cycle of the accept, so it is taken from the local copy a
+  // cycle later.
   assign doubled = {remainder_q, rows_q[10]};
   assign advanced = {1'b0, next_base_q} + {1'b0, remainder_q};
 
@@ -32,7 +36,7 @@ module wdn_ring_map #(
     end else if (accept) begin
       base[accept_index] <= next_base_q;
       busy_q <= 1'b1;
-      steps_q <= 4'd11;
+      steps_q <= 4'd12;
     end else if (busy_q && steps_q != 4'd0) begin
       steps_q <= steps_q - 4'd1;
     end else if (busy_q) begin
@@ -42,8 +46,17 @@ module wdn_ring_map #(
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      rows_q <= 11'(height >> SHIFT);
+    if (!rst_n) begin
+      load_q <= 1'b0;
+    end else begin
+      load_q <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    height_q <= height;
+    if (load_q) begin
+      rows_q <= 11'(height_q >> SHIFT);
       remainder_q <= '0;
     end else begin
       rows_q <= {rows_q[9:0], 1'b0};
@@ -51,7 +64,8 @@ module wdn_ring_map #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(accept && busy_q))
+  // an unknown reset in the first cycles counts as asserted
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && busy_q))
     else $error("ring map: frame accepted while the previous base is still being computed");
 
 endmodule

@@ -21,6 +21,8 @@ module wdn_shrink_params #(
   logic [14:0] multiplier_q;
   logic [38:0] accumulator_q;
   logic [23:0] noise_q;
+  logic [SETS-1:0][15:0] noise_var_q;
+  logic [7:0]  strength_q;
   logic [15:0] selected_noise_var;
   logic [23:0] addend;
   logic [38:0] next_accumulator;
@@ -28,11 +30,18 @@ module wdn_shrink_params #(
 
   // The registers stay constant through a job, so n = NV * STR and U = n * 21284 are
   // built by shift and add, one multiplier bit a cycle and one set after the other.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      noise_var_q <= noise_var;
+      strength_q <= strength;
+    end
+  end
+
   always_comb begin
     selected_noise_var = '0;
     for (int s = 0; s < SETS; s++) begin
       if (set_q == 2'(s)) begin
-        selected_noise_var = noise_var[s];
+        selected_noise_var = noise_var_q[s];
       end
     end
   end
@@ -66,8 +75,10 @@ module wdn_shrink_params #(
 
   // multiplier bits, most significant first
   always_ff @(posedge clk) begin
-    if (load || (phase_done && gain_phase_q)) begin
+    if (load) begin
       multiplier_q <= {strength, 7'd0};
+    end else if (phase_done && gain_phase_q) begin
+      multiplier_q <= {strength_q, 7'd0};
     end else if (phase_done) begin
       multiplier_q <= SQRT3_CONSTANT;
     end else begin

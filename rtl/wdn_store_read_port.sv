@@ -35,8 +35,22 @@ module wdn_store_read_port #(
 
   localparam int DATA = WIDTH * PER_WORD;
 
+  // lane indexes are two bits wide, so every select below is limited to the
+  // lanes that exist and a netlist never reads past an array
   function automatic logic [10:0] row_address(input logic [3:0] position, input logic [1:0] index);
-    return LANE_OFFSET[index] + 11'(int'(position) * ROW_WORDS);
+    logic [10:0] offset;
+    offset = LANE_OFFSET[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (index == 2'(l)) offset = LANE_OFFSET[l];
+    end
+    return offset + 11'(int'(position) * ROW_WORDS);
+  endfunction
+
+  function automatic logic lane_bit(input logic [LANES-1:0] bits, input logic [1:0] index);
+    for (int l = 0; l < LANES; l++) begin
+      if (index == 2'(l)) return bits[l];
+    end
+    return 1'b0;
   endfunction
 
   function automatic logic [1:0] first_lane(input logic [LANES-1:0] lanes);
@@ -48,6 +62,8 @@ module wdn_store_read_port #(
 
   logic              any_start;
   logic [1:0]        start_lane;
+  logic [1:0]        start_frame;
+  logic [10:0]       start_row;
   logic              position_done;
   logic [3:0]        position;
   logic              flush;
@@ -97,14 +113,25 @@ module wdn_store_read_port #(
   assign any_start = |start;
   assign start_lane = first_lane(start);
 
+  always_comb begin
+    start_frame = frame[0];
+    start_row = row[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (start_lane == 2'(l)) begin
+        start_frame = frame[l];
+        start_row = row[l];
+      end
+    end
+  end
+
   wdn_ring_position #(
     .RING_ROWS (RING_ROWS)
   ) u_position (
     .clk      (clk),
     .rst_n    (rst_n),
     .start    (any_start),
-    .base     (ring_base[frame[start_lane]]),
-    .row      (row[start_lane]),
+    .base     (ring_base[start_frame]),
+    .row      (start_row),
     .done     (position_done),
     .position (position)
   );
@@ -113,8 +140,8 @@ module wdn_store_read_port #(
 
   always_ff @(posedge clk) begin
     if (any_start) begin
-      frame_q <= frame[start_lane];
-      row_q <= row[start_lane];
+      frame_q <= start_frame;
+      row_q <= start_row;
     end
   end
 
@@ -217,7 +244,7 @@ module wdn_store_read_port #(
     end
   end
 
-  assign owner_pop = pop[owner_q];
+  assign owner_pop = lane_bit(pop, owner_q);
 
   if (LANES > 1) begin : g_owner_lanes
     always_ff @(posedge clk) begin
@@ -292,24 +319,25 @@ module wdn_store_read_port #(
   assign access_frame = frame_q;
   assign access_row = row_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(owner_pop && !current_valid_q))
+  // an unknown reset in the first cycles counts as asserted
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(owner_pop && !current_valid_q))
     else $error("store read port: pop with no data");
-  assert property (@(posedge clk) disable iff (!rst_n) !(switch_pop && !next_valid_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(switch_pop && !next_valid_q))
     else $error("store read port: next lane popped before its first word arrived");
-  assert property (@(posedge clk) disable iff (!rst_n) !(take_to_next && next_valid_q && !refill))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take_to_next && next_valid_q && !refill))
     else $error("store read port: word delivered to a full buffer");
 
   // ports that share the engine take turns
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pop))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(pop))
     else $error("store read port: two ports of one engine pop in the same cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) !(switch_pop && !owner_queue_q[pop_lane]))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(switch_pop && !lane_bit(owner_queue_q, pop_lane)))
     else $error("store read port: a port pops the engine while another port holds it");
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(any_start && !start[owner_q] && active_q && (more_q || (|owner_queue_q))))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   !(any_start && !lane_bit(start, owner_q) && active_q && (more_q || (|owner_queue_q))))
     else $error("store read port: a port starts the engine while another port's row is still read");
   for (genvar l = 0; l < LANES; l++) begin : g_together
-    assert property (@(posedge clk) disable iff (!rst_n)
-                     !(start[l] && ((frame[l] != frame[start_lane]) || (row[l] != row[start_lane]))))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                     !(start[l] && ((frame[l] != start_frame) || (row[l] != start_row))))
       else $error("store read port: ports started together name different rows");
   end
 

@@ -34,8 +34,15 @@ module wdn_store_write_port #(
   localparam logic signed [15:0] LARGEST = 16'((1 << (WIDTH - 1)) - 1);
   localparam logic signed [15:0] SMALLEST = -16'sd1 - LARGEST;
 
+  // lane indexes are two bits wide, so every select below is limited to the
+  // lanes that exist and a netlist never reads past an array
   function automatic logic [10:0] row_address(input logic [3:0] position, input logic [1:0] index);
-    return LANE_OFFSET[index] + 11'(int'(position) * ROW_WORDS);
+    logic [10:0] offset;
+    offset = LANE_OFFSET[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (index == 2'(l)) offset = LANE_OFFSET[l];
+    end
+    return offset + 11'(int'(position) * ROW_WORDS);
   endfunction
 
   function automatic logic [1:0] first_lane(input logic [LANES-1:0] lanes);
@@ -47,6 +54,8 @@ module wdn_store_write_port #(
 
   logic              any_start;
   logic [1:0]        start_lane;
+  logic [1:0]        start_frame;
+  logic [10:0]       start_row;
   logic [1:0]        lane_q;
   logic              step;
   logic              step_last;
@@ -82,22 +91,33 @@ module wdn_store_write_port #(
   assign any_start = |start;
   assign start_lane = first_lane(start);
 
+  always_comb begin
+    start_frame = frame[0];
+    start_row = row[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (start_lane == 2'(l)) begin
+        start_frame = frame[l];
+        start_row = row[l];
+      end
+    end
+  end
+
   wdn_ring_position #(
     .RING_ROWS (RING_ROWS)
   ) u_position (
     .clk      (clk),
     .rst_n    (rst_n),
     .start    (any_start),
-    .base     (ring_base[frame[start_lane]]),
-    .row      (row[start_lane]),
+    .base     (ring_base[start_frame]),
+    .row      (start_row),
     .done     (position_done),
     .position (position)
   );
 
   always_ff @(posedge clk) begin
     if (any_start) begin
-      frame_q <= frame[start_lane];
-      row_q <= row[start_lane];
+      frame_q <= start_frame;
+      row_q <= start_row;
     end
   end
 
@@ -113,9 +133,18 @@ module wdn_store_write_port #(
     assign lane_q = '0;
   end
 
-  assign step = push[lane_q];
-  assign step_last = last[lane_q];
-  assign step_data = data[lane_q];
+  always_comb begin
+    step = push[0];
+    step_last = last[0];
+    step_data = data[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (lane_q == 2'(l)) begin
+        step = push[l];
+        step_last = last[l];
+        step_data = data[l];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || any_start) begin
@@ -240,19 +269,20 @@ module wdn_store_write_port #(
   assign access_frame = frame_q;
   assign access_row = row_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(complete && !step_last && !pending_free))
+  // an unknown reset in the first cycles counts as asserted
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(complete && !step_last && !pending_free))
     else $error("store write port: push into a full write buffer");
-  assert property (@(posedge clk) disable iff (!rst_n) !(step && final_held_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(step && final_held_q))
     else $error("store write port: push after the last one of the row");
-  assert property (@(posedge clk) disable iff (!rst_n) !(complete && !row_ready_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(complete && !row_ready_q))
     else $error("store write port: word complete before its row address is known");
-  assert property (@(posedge clk) disable iff (!rst_n) !(any_start && (pending_valid_q || final_held_q || pack_count_q != 4'd0)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(any_start && (pending_valid_q || final_held_q || pack_count_q != 4'd0)))
     else $error("store write port: new row while the last one is still being written");
 
   // ports that share the engine take turns
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(start))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(start))
     else $error("store write port: two ports of one engine start in the same cycle");
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(push & ~(LANES'(1) << lane_q))))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(push & ~(LANES'(1) << lane_q))))
     else $error("store write port: a port pushes into the engine while another port holds it");
 
 endmodule
