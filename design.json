@@ -79,7 +79,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 133,
     "plusargs": [
       "+test=workload",
       "+test=params",

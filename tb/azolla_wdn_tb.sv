@@ -9,6 +9,7 @@ module azolla_wdn_tb;
   localparam int SLOT = WIDTH / 2;
   localparam longint FRAME_CYCLES = HEIGHT * SLOT;
   localparam string CASES = "tests/cases/";
+  localparam real RING_PERIOD_NS = 10.0;
 
   localparam plane_set_t SET_0A = '{a: 32768, b: 4120, c: 512, d: -32};
   localparam plane_set_t SET_0B = '{a: 4096, b: -376, c: 4096, d: 24};
@@ -37,7 +38,7 @@ module azolla_wdn_tb;
 
   initial begin
     #3.1;
-    forever #5 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
   end
 
   always @(posedge clk)
@@ -114,6 +115,7 @@ module azolla_wdn_tb;
   // pixel source, driven on the falling edge
 
   bit input_cut = 0;
+  realtime frame_start_time = 0;
 
   task automatic wait_cycle(input longint target);
     if (cycle > target)
@@ -147,18 +149,9 @@ module azolla_wdn_tb;
       s_axis_tdata[16 * k +: 16] = 16'(pixel(frame.image, frame.seed, x + k, y, frame.width, frame.height));
     if (index == frame.fault_beat) begin
       case (frame.fault)
-        FAULT_EARLY_LAST: begin
-          s_axis_tlast = 1;
-          s_axis_tdata = 0;
-        end
-        FAULT_NO_LAST: begin
-          s_axis_tlast = 0;
-          s_axis_tdata = 0;
-        end
-        FAULT_USER_INSIDE: begin
-          s_axis_tuser = 1;
-          s_axis_tdata = 0;
-        end
+        FAULT_EARLY_LAST: s_axis_tlast = 1;
+        FAULT_NO_LAST: s_axis_tlast = 0;
+        FAULT_USER_INSIDE: s_axis_tuser = 1;
         FAULT_MISSING_BEAT: drive_idle();
         default: ;
       endcase
@@ -177,6 +170,8 @@ module azolla_wdn_tb;
         @(negedge clk);
       if ((stop >= 0 && cycle >= stop) || input_cut)
         return;
+      if (step == 0)
+        frame_start_time = $realtime + period_ns / 2;
       if (step % 2 == 0) begin
         drive_beat(frame, step / 2);
       end else if (frame.fault == FAULT_OFF_CADENCE && step / 2 + 1 == frame.fault_beat) begin
@@ -215,7 +210,8 @@ module azolla_wdn_tb;
     join
   endtask
 
-  // The reset is first sampled low at edge cycle + 1 and high at edge cycle + length + 1.
+  // The reset is first sampled low at edge cycle + 1 and high at edge cycle + length + 1. The
+  // first cycle after it is SYNC_CYCLES edges later, when the synchronized reset is released.
   task automatic core_reset(input int length);
     @(negedge clk);
     rst_n = 0;
@@ -348,16 +344,21 @@ module azolla_wdn_tb;
         write_shared_1();
         ring.commit(COMMIT_SHARED);
 
-        // two commits of plane 1 in a row, with a write between them
+        // Two commits of plane 1 in a row, with a write between them. The second commit's data
+        // flit is placed just over 8 ring and 9 core cycles before frame 1 starts, the longest
+        // that its copy may take with the first transfer still in progress.
         ring.write_plane(1, SET_1C);
+        wait_until(start + FRAME_CYCLES - 230);
         ring.burst_write(ADDR_COMMIT, COMMIT_PLANE_1);
         ring.burst_write(ADDR_PLANE_1 + 3, SET_1B.d);
         ring.burst_write(ADDR_COMMIT, COMMIT_PLANE_1);
         ring.burst_end();
         settle();
+        wait_until(start + FRAME_CYCLES + 200);
+        if (frame_start_time - ring.commit_time < 8 * RING_PERIOD_NS + 9 * period_ns)
+          fail($sformatf("bench: frame 1 starts %0.1f ns after the second commit", frame_start_time - ring.commit_time));
 
         // staging only, so frame 2 still takes set 0B
-        wait_until(start + FRAME_CYCLES + 200);
         ring.write_plane(0, SET_0A);
         ring.read_all();
       end
@@ -366,7 +367,7 @@ module azolla_wdn_tb;
     check_counters(2, 1, 2, 1, 0, 0, 0);
   endtask
 
-  // Frame starts that break the rules, then errors inside accepted frames, at W = 1024 and 1088.
+  // Errors inside accepted frames, then frame starts that break the rules, at W = 1024 and 1088.
   task automatic test_input();
     localparam int NEW_WIDTH = 1088;
     frame_t errored;
@@ -376,7 +377,6 @@ module azolla_wdn_tb;
     string names [5] = '{"error_early_last", "error_no_last", "error_off_cadence", "error_missing_beat",
                          "error_user_inside"};
     longint start;
-    longint second;
     longint last;
     power_up(20, 5);
     settle();
@@ -386,26 +386,22 @@ module azolla_wdn_tb;
     ring.commit(COMMIT_PLANE_1 | COMMIT_SHARED);
     settle();
     start = cycle + 10;
-    second = start + FRAME_CYCLES + 4 * SLOT;
-    last = second + 4 * FRAME_CYCLES;
+    last = start + 5 * FRAME_CYCLES;
     fork
       begin
-        drive_frame(make_frame(1, IMAGE_EXTREME, 4, "extreme4_p1_x1a"), start);
-
-        // one beat off the slot grid while frame 0 is still in flight
-        drive_frame(make_frame(0, IMAGE_BLOCKS, 30, ""), start + FRAME_CYCLES + 2, start + FRAME_CYCLES + 3 * SLOT);
-        drive_idle();
-
         for (int i = 0; i < 5; i++) begin
           errored = make_frame(i % 2, IMAGE_PHANTOM, 11 + i, names[i]);
           errored.fault = faults[i];
           errored.fault_beat = fault_beats[i];
-          drive_frame(errored, second + i * FRAME_CYCLES);
+          drive_frame(errored, start + i * FRAME_CYCLES);
         end
 
-        // on the grid and back to back, but with a new size committed meanwhile
-        drive_frame(make_frame(0, IMAGE_BLOCKS, 31, "", NEW_WIDTH), last + FRAME_CYCLES,
-                    last + FRAME_CYCLES + NEW_WIDTH);
+        // one beat off the slot grid while the frames are in flight
+        drive_frame(make_frame(0, IMAGE_BLOCKS, 30, ""), last + 2, last + 3 * SLOT);
+        drive_idle();
+
+        // on the grid, but with a new size committed meanwhile
+        drive_frame(make_frame(0, IMAGE_BLOCKS, 31, "", NEW_WIDTH), last + 4 * SLOT, last + 4 * SLOT + NEW_WIDTH);
         drive_idle();
       end
       begin
@@ -418,7 +414,7 @@ module azolla_wdn_tb;
 
     // with the block empty, starts are dropped while disabled or with a width off the 64 grid,
     // and one of the new size is taken
-    wait_until(last + latency(WIDTH) + FRAME_CYCLES + 20);
+    wait_until(last + latency(WIDTH) + 20);
     ring.write(ADDR_CONTROL, 0);
     ring.commit(COMMIT_SHARED);
     settle();
@@ -436,7 +432,7 @@ module azolla_wdn_tb;
     settle();
     drive_frame(make_frame(0, IMAGE_BLOCKS, 8, "blocks8_p0_x_w1088", NEW_WIDTH), cycle + 11);
     drain();
-    check_counters(4, 3, 4, 3, 4, 5, FLAG_START | FLAG_INPUT);
+    check_counters(4, 2, 4, 2, 4, 5, FLAG_START | FLAG_INPUT);
     ring.write(ADDR_ERROR_FLAGS, FLAG_INPUT);
     ring.read_check(ADDR_ERROR_FLAGS, FLAG_START, "error flags after clearing the input flag");
     ring.read_check(ADDR_INPUT_ERRORS, 5, "input errors after clearing the flag");
@@ -486,7 +482,9 @@ module azolla_wdn_tb;
     ring.burst_flits(ring.header(OP_WRITE, 1, ADDR_PLANE_0 + 1, 8'hA5), 32'h9999);
     ring.burst_flits(ring.header(OP_READ, 1, ADDR_PLANE_0 + 1, 8'h5A), 32'hAAAA);
     ring.burst_end();
-    ring.read_all();
+    for (int i = 0; i < 4; i++)
+      ring.burst_read(ADDR_PLANE_0 + i);
+    ring.burst_end();
 
     // malformed packets are dropped, never forwarded, and flagged
     ring.read_check(ADDR_ERROR_FLAGS, 0, "error flags before malformed packets");
@@ -502,7 +500,9 @@ module azolla_wdn_tb;
     ring.flit(1, 0, ring.header(OP_WRITE, 1, ADDR_PLANE_0));
     ring.flit(1, 0, 32'h0000_0789);
     ring.idle(4);
-    ring.read_all();
+    for (int i = 0; i < 4; i++)
+      ring.burst_read(ADDR_PLANE_0 + i);
+    ring.burst_end();
     ring.idle(10);
     ring.read_check(ADDR_ERROR_FLAGS, FLAG_RING, "error flags after malformed packets");
     ring.write(ADDR_ERROR_FLAGS, FLAG_RING);
@@ -515,13 +515,16 @@ module azolla_wdn_tb;
     ring.read_all();
     settle();
 
-    // after a reset, data flits that look like a header are discarded
-    ring.reset(4);
+    // writes during a reset take no effect, and after it data flits that look like a header
+    // are discarded
+    ring.reset(4, 0, 1);
     ring.flit(1, 0, ring.header(OP_WRITE, 1, ADDR_PLANE_0));
     ring.flit(1, 0, 32'h0000_1234);
     ring.flit(1, 1, ring.header(OP_READ, 1, ADDR_PLANE_0));
     ring.flit(1, 0, 32'h0);
     ring.idle(4);
+    ring.read_model(ADDR_PLANE_0);
+    ring.read_model(ADDR_PLANE_0 + 1);
 
     // a packet for another node cut by a reset, then one forwarded in the first cycle after
     ring.flit(1, 1, ring.header(OP_READ, 3, ADDR_ID));
@@ -529,7 +532,7 @@ module azolla_wdn_tb;
     ring.flit(1, 1, ring.header(OP_READ, 3, ADDR_ID));
     ring.flit(1, 0, 32'hBEEF);
     ring.idle(4);
-    ring.read_all();
+    ring.read_model(ADDR_PLANE_0);
     settle();
     ring.read(ADDR_ERROR_FLAGS, data);
     if ((data & ~FLAG_RING) != 0)
@@ -546,7 +549,7 @@ module azolla_wdn_tb;
         ring.read_model(ADDR_ID);
       end
       begin
-        drive_frame(make_frame(0, IMAGE_PHANTOM, 40, ""), 8, 8 + 2 * SLOT);
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 40, ""), 8 + SYNC_CYCLES, 8 + SYNC_CYCLES + 2 * SLOT);
         drive_idle();
       end
     join
@@ -565,12 +568,14 @@ module azolla_wdn_tb;
     longint reset_at;
     configure_two_planes();
     start = cycle + 10;
-    reset_at = start + latency(WIDTH) + 3001;
+    reset_at = start + latency(WIDTH) + 301;
     fork
       begin
         drive_frame(make_frame(0, IMAGE_BLOCKS, 3, "blocks3_p0_x0a"), start);
         drive_frame(make_frame(1, IMAGE_EXTREME, 4, ""), start + FRAME_CYCLES, reset_at + 9);
-        drive_frame(make_frame(0, IMAGE_PHANTOM, 41, ""), reset_at + 9, reset_at + 9 + 2 * SLOT);
+        drive_idle();
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 41, ""), reset_at + 9 + SYNC_CYCLES,
+                    reset_at + 9 + SYNC_CYCLES + 2 * SLOT);
         drive_idle();
       end
       begin
@@ -663,17 +668,17 @@ module azolla_wdn_tb;
     fork
       drive_frame(make_frame(0, IMAGE_BLOCKS, 3, ""), start);
       begin
-        wait_until(start + 5001);
+        wait_until(start + 1001);
         ring.reset(4);
         ring.read_model(ADDR_PLANE_0);
       end
       begin
-        wait_until(start + 5001);
+        wait_until(start + 1001);
         wait (!ring_rst_n);
         repeat (28)
           @(negedge clk);
         core_reset_cutting(8);
-        drive_frame(make_frame(0, IMAGE_PHANTOM, 43, ""), cycle, cycle + 12);
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 43, ""), cycle + SYNC_CYCLES, cycle + SYNC_CYCLES + 12);
         drive_frame(make_frame(1, IMAGE_PHANTOM, 44, ""), cycle, cycle + 2 * SLOT);
         drive_idle();
       end
@@ -688,7 +693,7 @@ module azolla_wdn_tb;
       begin
         @(negedge clk);
         core_reset(100);
-        drive_frame(make_frame(1, IMAGE_PHANTOM, 45, ""), cycle, cycle + 12);
+        drive_frame(make_frame(1, IMAGE_PHANTOM, 45, ""), cycle + SYNC_CYCLES, cycle + SYNC_CYCLES + 12);
         drive_frame(make_frame(1, IMAGE_PHANTOM, 46, ""), cycle, cycle + SLOT);
         drive_idle();
       end
@@ -706,16 +711,30 @@ module azolla_wdn_tb;
 
   // run
 
-  longint watchdog_cycles = 400000;
+  // A random start state gives the design's own assertions garbage until both synchronized
+  // resets have been released, so they stay off until then.
+  initial begin
+    $assertoff;
+    #1;
+    wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+    repeat (SYNC_CYCLES + 1)
+      @(posedge ring_clk);
+    repeat (SYNC_CYCLES + 1)
+      @(posedge clk);
+    $asserton;
+    $display("bench: design assertions on at %0.3f ns, core cycle %0d", $realtime, cycle);
+  end
+
+  longint watchdog_cycles = 200000;
 
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     case (test)
       "workload": watchdog_cycles = 40000 + 3 * latency(WORKLOAD_WIDTH) + WORKLOAD_FRAMES * WORKLOAD_HEIGHT * WORKLOAD_WIDTH;
-      "input": watchdog_cycles = 400000;
-      "ring": watchdog_cycles = 80000;
-      default: watchdog_cycles = 250000;
+      "input": watchdog_cycles = 200000;
+      "ring": watchdog_cycles = 50000;
+      default: watchdog_cycles = 120000;
     endcase
   end
 

@@ -27,12 +27,14 @@ module wdn_ring_agent #(
   flit_t entered [longint];
 
   bit release_pending = 0;
+  bit release_packet = 0;
   bit packet_open = 0;
   logic [31:0] open_header = 0;
   longint processed = 0;
   logic [31:0] responses [longint];
   longint last_data_entry = 0;
   longint commit_entry = -1;
+  realtime commit_time = 0;
   event commit_sampled;
 
   initial begin
@@ -48,17 +50,39 @@ module wdn_ring_agent #(
   always @(posedge ring_clk) begin
     edges = edges + 1;
     entered[edges] = '{rst_n: ring_rst_n, valid: in_valid, first: in_first, data: in_data};
-    if (edges == commit_entry)
+    if (edges == commit_entry) begin
+      commit_time = $realtime;
       -> commit_sampled;
+    end
   end
 
   // driving, one flit a ring cycle on the falling edge
 
+  task automatic random_flit();
+    in_valid = 1'($urandom);
+    in_first = 1'($urandom);
+    in_data = $urandom;
+  endtask
+
+  // A pending release raises ring_rst_n and fills the synchronizer's cycles with random flits,
+  // so that the flit asked for lands in the first cycle after the reset.
   task automatic flit(input logic valid, input logic first, input logic [31:0] data);
     @(negedge ring_clk);
     if (release_pending) begin
       ring_rst_n = 1;
       release_pending = 0;
+      for (int i = 0; i < SYNC_CYCLES; i++) begin
+        if (i > 0)
+          @(negedge ring_clk);
+        random_flit();
+        if (release_packet && i < 2) begin
+          in_valid = 1;
+          in_first = i == 0;
+          in_data = i == 0 ? header(OP_WRITE, NODE, ADDR_PLANE_0 + 1) : 32'h0000_0777;
+        end
+      end
+      release_packet = 0;
+      @(negedge ring_clk);
     end
     in_valid = valid;
     in_first = valid ? first : 1'($urandom);
@@ -174,32 +198,37 @@ module wdn_ring_agent #(
   endtask
 
   // Holds ring_rst_n low for length ring cycles. The first cycle can carry the data flit of a
-  // packet whose header went just before, and the rest carry random flits. The release is left
-  // to the next flit driven, so that a flit can be placed in the first cycle after the reset.
-  task automatic reset(input int length, input bit cut_packet = 0);
+  // packet whose header went just before, and the rest carry random flits, or with writes set,
+  // a write to PLANE_0 while the pin is low and one to PLANE_0 + 1 after it rises. The release is
+  // left to the next flit driven.
+  task automatic reset(input int length, input bit cut_packet = 0, input bit writes = 0);
     if (release_pending)
       flit(0, 0, 0);
     @(negedge ring_clk);
     ring_rst_n = 0;
-    in_valid = cut_packet ? 1'b1 : 1'($urandom);
-    in_first = cut_packet ? 1'b0 : 1'($urandom);
-    in_data = $urandom;
-    repeat (length - 1) begin
-      @(negedge ring_clk);
-      in_valid = 1'($urandom);
-      in_first = 1'($urandom);
-      in_data = $urandom;
+    random_flit();
+    if (cut_packet) begin
+      in_valid = 1;
+      in_first = 0;
     end
+    for (int i = 1; i < length; i++) begin
+      @(negedge ring_clk);
+      random_flit();
+      if (writes && i < 3) begin
+        in_valid = 1;
+        in_first = i == 1;
+        in_data = i == 1 ? header(OP_WRITE, NODE, ADDR_PLANE_0) : 32'h0000_0555;
+      end
+    end
+    release_packet = writes;
     release_pending = 1;
   endtask
 
-  // Reset from time 0, with random flits, released by the next flit driven.
+  // reset from time 0
   task automatic hold_reset(input int length);
     while (edges < length - 1) begin
       @(negedge ring_clk);
-      in_valid = 1'($urandom);
-      in_first = 1'($urandom);
-      in_data = $urandom;
+      random_flit();
     end
     release_pending = 1;
   endtask
@@ -255,7 +284,7 @@ module wdn_ring_agent #(
   endfunction
 
   function automatic void expect_flit(longint edge_out, bit valid, bit first, logic [31:0] data,
-                                      bit check_data = 1, logic [31:0] other = 0);
+                                      bit check_data = 1);
     if (out_valid !== valid) begin
       report($sformatf("edge %0d: ring_out_valid %b, expected %b%s", edge_out, out_valid, valid,
                        valid ? $sformatf(" (flit 0x%08h)", data) : ""));
@@ -265,14 +294,22 @@ module wdn_ring_agent #(
       return;
     if (out_first !== first)
       report($sformatf("edge %0d: ring_out_first %b, expected %b", edge_out, out_first, first));
-    if (check_data && out_data !== data && out_data !== other)
+    if (check_data && out_data !== data)
       report($sformatf("edge %0d: ring_out_data 0x%08h, expected 0x%08h", edge_out, out_data, data));
   endfunction
 
+  // The reset lasts, for the flits, from the first edge that samples ring_rst_n low until the
+  // synchronized release three edges after the first edge that samples it high.
+  function automatic bit in_reset(longint entry);
+    for (longint back = entry - SYNC_CYCLES; back <= entry; back++)
+      if (entered.exists(back) && !entered[back].rst_n)
+        return 1;
+    return 0;
+  endfunction
+
   // At a falling edge ring_out holds what the node put out at edge edges, which must be the flit
-  // that entered at edge edges - 2. Flits that enter while ring_rst_n is low, and a header whose
-  // data flit does, are not checked, because the reset reaches the node through its synchronizer
-  // some cycles late.
+  // that entered at edge edges - 2. Flits that enter during a reset, and a header whose data flit
+  // does, may be forwarded or answered, so their output is not checked, and they take no effect.
   always @(negedge ring_clk) begin
     longint entry;
     flit_t now;
@@ -284,8 +321,8 @@ module wdn_ring_agent #(
     if (entry >= 1 && entered.exists(entry + 1)) begin
       now = entered[entry];
       following = entered[entry + 1];
-      complete = following.rst_n && following.valid && !following.first;
-      if (!now.rst_n) begin
+      complete = !in_reset(entry + 1) && following.valid && !following.first;
+      if (in_reset(entry)) begin
         reset_model();
       end else if (now.valid && now.first) begin
         packet_open = complete;
@@ -294,7 +331,7 @@ module wdn_ring_agent #(
               && now.data[27:20] == NODE;
         if (complete)
           expect_flit(entry + 2, 1, 1, own ? (now.data | 32'h8000_0000) : now.data);
-        else if (following.rst_n)
+        else if (!in_reset(entry + 1))
           expect_flit(entry + 2, 0, 0, 0);
       end else if (now.valid && packet_open) begin
         own = !open_header[31] && open_header[27:20] == NODE
@@ -304,7 +341,7 @@ module wdn_ring_agent #(
           expect_flit(entry + 2, 1, 0, expected_read(address), !is_volatile(address));
           responses[entry] = out_data;
         end else if (own) begin
-          expect_flit(entry + 2, 1, 0, now.data, 1, now.data & register_mask(address));
+          expect_flit(entry + 2, 1, 0, now.data);
           responses[entry] = out_data;
           apply_write(address, now.data);
         end else begin

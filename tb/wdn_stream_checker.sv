@@ -49,8 +49,8 @@ module wdn_stream_checker (
     quiet_from = from;
   endfunction
 
-  // A core reset whose low level is first sampled at edge sampled_at may let beats out up to
-  // that edge plus two; from the third edge on the output must be quiet.
+  // A core reset whose low level is first sampled at edge sampled_at stops the output by the
+  // fourth edge after rst_n falls, so beats may leave up to sampled_at + 2 and not after.
   function automatic void core_reset(longint sampled_at);
     pending.delete();
     allowed_until = active ? sampled_at + 2 : -1;

@@ -29,6 +29,9 @@ package wdn_tb_pkg;
   localparam int FLAG_INPUT = 2;
   localparam int FLAG_RING = 4;
 
+  // flops in each reset synchronizer
+  localparam int SYNC_CYCLES = 3;
+
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
 

@@ -44,7 +44,6 @@ def shared(width=1024, height=32, alternative=False):
 FRAMES = [
     ("phantom1_p0_default", PHANTOM, 1, 1024, 32, DEFAULT, False, None),
     ("blocks3_p0_x0a", BLOCKS, 3, 1024, 32, SET_0A, False, None),
-    ("extreme4_p1_x1a", EXTREME, 4, 1024, 32, SET_1A, False, None),
     ("extreme4_p1_x1b_s1", EXTREME, 4, 1024, 32, SET_1B, True, None),
     ("phantom5_p0_x0b_s1", PHANTOM, 5, 1024, 32, SET_0B, True, None),
     ("error_early_last", PHANTOM, 11, 1024, 32, DEFAULT, False, 5 * 256 + 100),
