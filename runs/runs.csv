@@ -15,3 +15,5 @@ early-2,early sign-off,,,,,,88199,"place-6 DEF: placement, sdc, constrained and 
 synth-3,synth,1,,,,,80992,"209,104 cells, 55,763 registers; estimate of the layout"
 place-7,place,17.5,0.0,-6.6,,,87620,"netlist of synth-3, the whole flow from a changed RTL in 5 min 55 s; SLVT 4.9 %"
 place-8,place,19.4,0.0,-6.6,,,87619,"netlist of synth-3; synchronizer search passes over repair buffers, 7 of 8 first stages followed by their second stage; SLVT 5.2 %"
+bench-2,bench,,,,,,,"seven runs pass on the RTL in 132 s of simulation"
+signoff-quick-1,sign-off,,,,,,,"lock, design and bench pass; 2.0 pixels a cycle, latency 33,888 cycles"
