@@ -190,7 +190,7 @@ SIGNOFF_JOBS ?= 6
 .PHONY: signoff-quick signoff-mutants signoff-early
 
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(B)/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff/quick
 
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff/mutants

@@ -29,10 +29,10 @@ Landing checks
    * - Four-state run
      - ``fourstate``
      - No control output of the top is unknown after reset.
-   * - Sign-off, lock, design and bench
+   * - Sign-off, lock, design, bench and mutants
      - ``signoff-quick``
-     - The locked limits, the design description and the seven runs of the
-       top-level testbench.
+     - The locked limits, the design description, the seven runs of the
+       top-level testbench, and the mutants drawn by sign-off.
    * - Flow to placement
      - ``place``
      - Synthesis, floorplan, power grid, scan insertion and placement at full

@@ -404,7 +404,6 @@ module azolla_wdn
   wdn_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (core_reset_n),
-    .scan_en           (scan_en),
     .core_config       (core_config),
     .core_config_valid (core_config_valid),
     .frame_start       (frame_start),
@@ -1037,7 +1036,6 @@ module azolla_wdn
   wdn_output u_output (
     .clk            (clk),
     .rst_n          (core_reset_n),
-    .scan_en        (scan_en),
     .frame_bus      (frame_bus),
     .pixel_valid    (result_valid),
     .pixel_frame    (result_frame),

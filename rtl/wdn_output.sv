@@ -3,7 +3,6 @@ module wdn_output
 (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  frame_bus_t       frame_bus,
   input  logic             pixel_valid,
   input  logic [1:0]       pixel_frame,
@@ -27,7 +26,6 @@ module wdn_output
   logic [31:0]                fifo_data [16];
   logic [1:0]                 fifo_tag [16];
   logic [15:0]                fifo_load;
-  logic [15:0]                fifo_clock;
   logic [3:0]                 write_pointer;
   logic [2:0]                 read_pointer;
   logic [4:0]                 fifo_count;
@@ -67,24 +65,17 @@ module wdn_output
   logic                       pop;
 
   // pair buffer
-  // Every pair register is loaded on its own gated clock in place of a
-  // multiplexer on each bit.
   for (genvar i = 0; i < 16; i++) begin : g_pair
     assign fifo_load[i] = pixel_valid & (write_pointer == 4'(i));
-
-    wdn_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (fifo_load[i]),
-      .test_enable (scan_en),
-      .gated_clk   (fifo_clock[i])
-    );
 
     logic [31:0] data_q;
     logic [1:0]  tag_q;
 
-    always_ff @(posedge fifo_clock[i]) begin
-      data_q <= pixel_pair;
-      tag_q <= pixel_frame;
+    always_ff @(posedge clk) begin
+      if (fifo_load[i]) begin
+        data_q <= pixel_pair;
+        tag_q <= pixel_frame;
+      end
     end
 
     assign fifo_data[i] = data_q;

@@ -3,7 +3,6 @@ module wdn_sequencer
 (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       scan_en,
   input  config_t    core_config,
   input  logic       core_config_valid,
   input  logic       frame_start,
@@ -30,7 +29,6 @@ module wdn_sequencer
 
   logic [FRAMES-1:0]                entry_valid;
   logic [FRAMES-1:0]                entry_load;
-  logic [FRAMES-1:0]                entry_clock;
   logic [SLOT_BITS-1:0]             entry_start_slot [FRAMES];
   logic                             entry_plane [FRAMES];
   plane_params_t                    entry_params [FRAMES];
@@ -126,19 +124,11 @@ module wdn_sequencer
   // The next free entry follows every start candidate, so that a decision
   // reaches only the valid bit and the timer. The entry after the newest
   // frame is always free, because a frame leaves within H + 34 slots and at
-  // least 4·H slots pass before its entry comes round again. Each entry is
-  // loaded on its own gated clock, which saves a multiplexer on every bit.
+  // least 4·H slots pass before its entry comes round again.
   assign start_params = core_config.plane[frame_plane];
 
   for (genvar f = 0; f < FRAMES; f++) begin : g_entry
     assign entry_load[f] = !entry_valid[f] && (next_index == 2'(f));
-
-    wdn_clock_gate u_clock_gate (
-      .clk         (clk),
-      .enable      (entry_load[f]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock[f])
-    );
 
     logic [SLOT_BITS-1:0] start_slot_q;
     logic                 plane_q;
@@ -147,13 +137,15 @@ module wdn_sequencer
     logic [2:0][7:0]      strength_q;
     logic [5:0][15:0]     parent_scale_q;
 
-    always_ff @(posedge entry_clock[f]) begin
-      start_slot_q <= slot_index + 1'b1;
-      plane_q <= frame_plane;
-      params_q <= start_params;
-      noise_var_q <= core_config.shared.noise_var;
-      strength_q <= core_config.shared.strength;
-      parent_scale_q <= core_config.shared.parent_scale;
+    always_ff @(posedge clk) begin
+      if (entry_load[f]) begin
+        start_slot_q <= slot_index + 1'b1;
+        plane_q <= frame_plane;
+        params_q <= start_params;
+        noise_var_q <= core_config.shared.noise_var;
+        strength_q <= core_config.shared.strength;
+        parent_scale_q <= core_config.shared.parent_scale;
+      end
     end
 
     assign entry_start_slot[f] = start_slot_q;
@@ -233,15 +225,16 @@ module wdn_sequencer
   assign core_status.input_errors = input_errors;
 
   // frame bus
-  assign frame_bus.slot_start = slot_start;
-  assign frame_bus.slot_index = slot_index;
-  assign frame_bus.slot_cycle = slot_cycle;
-  assign frame_bus.width = width;
-  assign frame_bus.height = height;
-  assign frame_bus.accept = accept;
-  assign frame_bus.accept_index = accept_index;
-
+  // one procedure drives every field, so that no tool splits the bus
+  // between continuous and procedural drivers
   always_comb begin
+    frame_bus.slot_start = slot_start;
+    frame_bus.slot_index = slot_index;
+    frame_bus.slot_cycle = slot_cycle;
+    frame_bus.width = width;
+    frame_bus.height = height;
+    frame_bus.accept = accept;
+    frame_bus.accept_index = accept_index;
     for (int f = 0; f < FRAMES; f++) begin
       frame_bus.frames[f].valid = entry_valid[f];
       frame_bus.frames[f].start_slot = entry_start_slot[f];

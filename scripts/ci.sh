@@ -25,7 +25,7 @@ step() {
 step "model tests" python3 -m pytest -q model/tests
 step "unit tests" make unit
 step "four-state run of the top" make fourstate
-step "signoff lock, design, bench" make signoff-quick
+step "signoff lock, design, bench, mutants" make signoff-quick
 step "flow to placement" make place
 step "floorplan and scan targets" make check-floorplan
 step "signoff early" make signoff-early
