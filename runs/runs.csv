@@ -17,3 +17,4 @@ place-7,place,17.5,0.0,-6.6,,,87620,"netlist of synth-3, the whole flow from a c
 place-8,place,19.4,0.0,-6.6,,,87619,"netlist of synth-3; synchronizer search passes over repair buffers, 7 of 8 first stages followed by their second stage; SLVT 5.2 %"
 bench-2,bench,,,,,,,"seven runs pass on the RTL in 132 s of simulation"
 signoff-quick-1,sign-off,,,,,,,"lock, design and bench pass; 2.0 pixels a cycle, latency 33,888 cycles"
+ci-1,landing checks,,,,,,,"8 of 8 steps pass from a clean clone in about 31 minutes"
