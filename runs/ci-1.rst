@@ -2,9 +2,9 @@ ci-1: the landing checks from a clean clone
 ===========================================
 
 The landing checks ran from a fresh clone of commit 1b65fe9 with an empty
-HOME, as CI runs them. All eight steps passed in about 31 minutes. The clone
-had no ``shared/`` beside it, so the lock check printed N/A there; in CI it
-compares the lock.
+HOME, as CI runs them. All eight steps passed in about 31 minutes. The
+scratch clone had no locked limits beside it, so the lock check printed N/A
+there; in CI it compares them.
 
 ::
 
