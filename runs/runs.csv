@@ -18,3 +18,4 @@ place-8,place,19.4,0.0,-6.6,,,87619,"netlist of synth-3; synchronizer search pas
 bench-2,bench,,,,,,,"seven runs pass on the RTL in 132 s of simulation"
 signoff-quick-1,sign-off,,,,,,,"lock, design and bench pass; 2.0 pixels a cycle, latency 33,888 cycles"
 ci-1,landing checks,,,,,,,"8 of 8 steps pass from a clean clone in about 31 minutes"
+ci-2,landing checks,,,,,,,"8 of 8 steps pass from a clean clone in about 28 minutes; mutants open"
