@@ -201,6 +201,9 @@ signoff-early: early-def
 # placed netlist and its equivalence with the RTL
 include tools/equivalence.mk
 
+# later stages and checks, one fragment each
+include $(sort $(wildcard mk/*.mk))
+
 .PHONY: netlist equivalence
 
 netlist: place
