@@ -19,3 +19,4 @@ bench-2,bench,,,,,,,"seven runs pass on the RTL in 132 s of simulation"
 signoff-quick-1,sign-off,,,,,,,"lock, design and bench pass; 2.0 pixels a cycle, latency 33,888 cycles"
 ci-1,landing checks,,,,,,,"8 of 8 steps pass from a clean clone in about 31 minutes"
 ci-2,landing checks,,,,,,,"8 of 8 steps pass from a clean clone in about 28 minutes; mutants open"
+store-1,synth (store alone),-91.5,,,,,,"detail store trial synthesis: 34,961 / 24,590 / 21,753 cells at levels 1-3; single-word fetch not built, needs a new memory map"
