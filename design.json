@@ -79,14 +79,14 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 133,
+    "seconds": 117,
     "plusargs": [
       "+test=workload",
-      "+test=params",
-      "+test=input",
-      "+test=ring",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=params +ring_period_ns=2.3",
+      "+test=input +ring_period_ns=2.3",
+      "+test=ring +ring_period_ns=2.3",
+      "+test=reset_core +ring_period_ns=2.3 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_ring +ring_period_ns=2.3 +verilator+rand+reset+2 +verilator+seed+13",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+14"
     ]
   },

@@ -9,7 +9,6 @@ module azolla_wdn_tb;
   localparam int SLOT = WIDTH / 2;
   localparam longint FRAME_CYCLES = HEIGHT * SLOT;
   localparam string CASES = "tests/cases/";
-  localparam real RING_PERIOD_NS = 10.0;
 
   localparam plane_set_t SET_0A = '{a: 32768, b: 4120, c: 512, d: -32};
   localparam plane_set_t SET_0B = '{a: 4096, b: -376, c: 4096, d: 24};
@@ -25,6 +24,7 @@ module azolla_wdn_tb;
   // clocks and resets
 
   real period_ns = 0.714;
+  real ring_period_ns = 10.0;
   logic clk = 0;
   logic ring_clk = 0;
   logic rst_n = 0;
@@ -36,10 +36,20 @@ module azolla_wdn_tb;
     forever #(period_ns / 2) clk = ~clk;
   end
 
+  // Runs other than the workload may take a faster ring clock to shorten their register traffic.
   initial begin
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     #3.1;
-    forever #(RING_PERIOD_NS / 2) ring_clk = ~ring_clk;
+    forever #(ring_period_ns / 2) ring_clk = ~ring_clk;
   end
+
+  function automatic int ring_cycles_in_core(real ring_cycles);
+    return int'($ceil(ring_cycles * ring_period_ns / period_ns));
+  endfunction
+
+  function automatic int core_cycles_in_ring(real core_cycles);
+    return int'($ceil(core_cycles * period_ns / ring_period_ns));
+  endfunction
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -236,6 +246,7 @@ module azolla_wdn_tb;
   // The copy after a reset lands within 12 ring and 12 core cycles; a commit's within 4 and 4.
   task automatic settle();
     ring.idle(13);
+    wait_until(cycle + 13);
     ring.read_check(ADDR_STATUS, 1, "status after the bank copy");
   endtask
 
@@ -346,16 +357,17 @@ module azolla_wdn_tb;
 
         // Two commits of plane 1 in a row, with a write between them. The second commit's data
         // flit is placed just over 8 ring and 9 core cycles before frame 1 starts, the longest
-        // that its copy may take with the first transfer still in progress.
+        // that its copy may take with the first transfer still in progress. The seven flits up
+        // to it take the rest of the lead.
         ring.write_plane(1, SET_1C);
-        wait_until(start + FRAME_CYCLES - 230);
+        wait_until(start + FRAME_CYCLES - ring_cycles_in_core(15) - 20);
         ring.burst_write(ADDR_COMMIT, COMMIT_PLANE_1);
         ring.burst_write(ADDR_PLANE_1 + 3, SET_1B.d);
         ring.burst_write(ADDR_COMMIT, COMMIT_PLANE_1);
         ring.burst_end();
         settle();
         wait_until(start + FRAME_CYCLES + 200);
-        if (frame_start_time - ring.commit_time < 8 * RING_PERIOD_NS + 9 * period_ns)
+        if (frame_start_time - ring.commit_time < 8 * ring_period_ns + 9 * period_ns)
           fail($sformatf("bench: frame 1 starts %0.1f ns after the second commit", frame_start_time - ring.commit_time));
 
         // staging only, so frame 2 still takes set 0B
@@ -368,14 +380,13 @@ module azolla_wdn_tb;
   endtask
 
   // Errors inside accepted frames, then frame starts that break the rules, at W = 1024 and 1088.
+  // The missing TLAST falls in the frame of the new width, at the end of its line 30.
   task automatic test_input();
     localparam int NEW_WIDTH = 1088;
     frame_t errored;
-    int faults [5] = '{FAULT_EARLY_LAST, FAULT_NO_LAST, FAULT_OFF_CADENCE, FAULT_MISSING_BEAT,
-                       FAULT_USER_INSIDE};
-    int fault_beats [5] = '{5 * 256 + 100, 9 * 256 + 255, 12 * 256 + 17, 20 * 256, 3 * 256 + 64};
-    string names [5] = '{"error_early_last", "error_no_last", "error_off_cadence", "error_missing_beat",
-                         "error_user_inside"};
+    int faults [4] = '{FAULT_EARLY_LAST, FAULT_MISSING_BEAT, FAULT_OFF_CADENCE, FAULT_USER_INSIDE};
+    int fault_beats [4] = '{5 * 256 + 100, 20 * 256, 12 * 256 + 17, 3 * 256 + 64};
+    string names [4] = '{"error_early_last", "error_missing_beat", "error_off_cadence", "error_user_inside"};
     longint start;
     longint last;
     power_up(20, 5);
@@ -386,10 +397,10 @@ module azolla_wdn_tb;
     ring.commit(COMMIT_PLANE_1 | COMMIT_SHARED);
     settle();
     start = cycle + 10;
-    last = start + 5 * FRAME_CYCLES;
+    last = start + 4 * FRAME_CYCLES;
     fork
       begin
-        for (int i = 0; i < 5; i++) begin
+        for (int i = 0; i < 4; i++) begin
           errored = make_frame(i % 2, IMAGE_PHANTOM, 11 + i, names[i]);
           errored.fault = faults[i];
           errored.fault_beat = fault_beats[i];
@@ -430,9 +441,12 @@ module azolla_wdn_tb;
     ring.write_plane(0, SET_0X);
     ring.commit(COMMIT_PLANE_0 | COMMIT_SHARED);
     settle();
-    drive_frame(make_frame(0, IMAGE_BLOCKS, 8, "blocks8_p0_x_w1088", NEW_WIDTH), cycle + 11);
+    errored = make_frame(0, IMAGE_BLOCKS, 8, "error_no_last_w1088", NEW_WIDTH);
+    errored.fault = FAULT_NO_LAST;
+    errored.fault_beat = 30 * NEW_WIDTH / 4 + NEW_WIDTH / 4 - 1;
+    drive_frame(errored, cycle + 11);
     drain();
-    check_counters(4, 2, 4, 2, 4, 5, FLAG_START | FLAG_INPUT);
+    check_counters(3, 2, 3, 2, 4, 5, FLAG_START | FLAG_INPUT);
     ring.write(ADDR_ERROR_FLAGS, FLAG_INPUT);
     ring.read_check(ADDR_ERROR_FLAGS, FLAG_START, "error flags after clearing the input flag");
     ring.read_check(ADDR_INPUT_ERRORS, 5, "input errors after clearing the flag");
@@ -563,10 +577,28 @@ module azolla_wdn_tb;
     settle();
   endtask
 
+  // A transfer ends within 12 ring and 12 core cycles of the edge that samples its commit.
   task automatic test_reset_core();
     longint start;
     longint reset_at;
+    int transfer_cycles;
     configure_two_planes();
+
+    // a core reset in each core cycle of a commit's transfer
+    transfer_cycles = ring_cycles_in_core(12) + 12;
+    for (int offset = 0; offset < transfer_cycles; offset++) begin
+      fork
+        ring.commit(COMMIT_SHARED);
+        begin
+          ring.wait_commit_sampled();
+          repeat (offset)
+            @(negedge clk);
+          core_reset(8);
+        end
+      join
+      settle();
+    end
+
     start = cycle + 10;
     reset_at = start + latency(WIDTH) + 301;
     fork
@@ -594,20 +626,6 @@ module azolla_wdn_tb;
       ring.read_model(ADDR_PLANE_0 + COMMITTED_OFFSET + i);
     end
 
-    // a core reset in each core cycle of a commit's transfer
-    for (int offset = 0; offset < 64; offset++) begin
-      fork
-        ring.commit(COMMIT_SHARED);
-        begin
-          ring.wait_commit_sampled();
-          repeat (offset)
-            @(negedge clk);
-          core_reset(8);
-        end
-      join
-      settle();
-    end
-
     drive_frame(make_frame(0, IMAGE_BLOCKS, 3, "blocks3_p0_x0a"), cycle + 10);
     drain();
   endtask
@@ -616,6 +634,7 @@ module azolla_wdn_tb;
     longint start;
     logic [31:0] start_errors;
     configure_two_planes();
+    ring.read(ADDR_START_ERRORS, start_errors);
     start = cycle + 10;
     fork
       begin
@@ -634,8 +653,9 @@ module azolla_wdn_tb;
         settle();
         ring.read_all();
 
-        // a ring reset in each ring cycle of a commit's transfer, while frame 0 runs
-        for (int offset = 0; offset < 8; offset++) begin
+        // a ring reset in each ring cycle of a commit's transfer (about 9 ring and 6 core cycles),
+        // while frame 0 runs
+        for (int offset = 0; offset < 9 + core_cycles_in_ring(6); offset++) begin
           ring.write_plane(0, SET_0A);
           fork
             ring.commit(COMMIT_PLANE_0);
@@ -648,7 +668,6 @@ module azolla_wdn_tb;
           settle();
         end
         ring.read_all();
-        ring.read(ADDR_START_ERRORS, start_errors);
         wait_until(start + FRAME_CYCLES + 100);
         ring.idle(10);
         ring.read_check(ADDR_START_ERRORS, 16'(start_errors + 1), "start errors after the default size");
@@ -727,13 +746,16 @@ module azolla_wdn_tb;
 
   longint watchdog_cycles = 200000;
 
+  // set once the clock periods have been read
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    #1;
     case (test)
       "workload": watchdog_cycles = 40000 + 3 * latency(WORKLOAD_WIDTH) + WORKLOAD_FRAMES * WORKLOAD_HEIGHT * WORKLOAD_WIDTH;
       "input": watchdog_cycles = 200000;
       "ring": watchdog_cycles = 50000;
+      "reset_core": watchdog_cycles = 120000 + 400 * ring_cycles_in_core(12);
       default: watchdog_cycles = 120000;
     endcase
   end
