@@ -138,8 +138,9 @@ parent scale PS (Q2.14). All steps are integer::
 This is g = max(0, 1 − √3·n/√(s·(y1² + y2²))) with s = max(m − n, 0) and m the
 window mean of squares, with the product normalized by an even shift to a
 32-bit mantissa before the square root and the shift undone in the divide.
-The square root takes one result bit a stage and the divide one quotient bit a
-stage, both fully pipelined. The stored shrunk value is
+The square root resolves its first four result bits in one stage and one bit a
+stage after that, and the divide takes one quotient bit a stage, both fully
+pipelined. The stored shrunk value is
 ``sat11((y1' + 2) >>> 2)`` at levels 1 and 2 and ``sat16(y1')`` at level 3,
 and the inverse reads it back as ``4·q`` at levels 1 and 2.
 
@@ -277,7 +278,7 @@ A row written in slot t may be read from slot t + 1 when the reader takes it at
 the writer's rate or slower. Every job starts its store reads at its own slot
 start, and column 0 of a read stream is valid 32 cycles after the cycle of its
 start; a row of N columns takes N − 1 pops. The shared shrinkage unit's third
-level-two sub-job ends about W/4 + 82 cycles into the next slot, which is
+level-two sub-job ends about W/4 + 76 cycles into the next slot, which is
 safe because its rows are first read by the level-two inverse in slot 4j+33. Frames
 may follow each other with no gap. Where the last job of one frame and the
 first job of the next fall in the same slot (the mirrored lifting step and the
@@ -526,7 +527,8 @@ Timing budget
 At 714 ps the scan flop's clock to Q (about 90 ps in RVT at SS), its setup
 (about 38 ps), 21 ps of uncertainty, skew and the 5% derate leave about 460 ps
 of logic and wire for each register-to-register path at SS, about twelve RVT
-gate levels. The square root and the divide take one bit a stage. SRAM timing
+gate levels. The square root and the divide take one bit a stage, except the
+first square-root stage, which takes four. SRAM timing
 is a typical-only view with a 10% derate: clock to read data 218 ps, setup and
 hold 50 ps. Read data is registered at the macro's pin edge with no logic in
 front. The SRAM clock pins are taken from the tree about 30 ps ahead of the

@@ -9,13 +9,16 @@ module wdn_delay #(
 
   logic [DEPTH-1:0][WIDTH-1:0] stage_q;
 
+  // Every stage holds the complement of the one before it, so each flop takes
+  // its data from the inverted output of the previous one and the chain needs
+  // no inverters between stages.
   always_ff @(posedge clk) begin
-    stage_q[0] <= d;
+    stage_q[0] <= ~d;
     for (int i = 1; i < DEPTH; i++) begin
-      stage_q[i] <= stage_q[i-1];
+      stage_q[i] <= ~stage_q[i-1];
     end
   end
 
-  assign q = stage_q[DEPTH-1];
+  assign q = (DEPTH % 2 == 1) ? ~stage_q[DEPTH-1] : stage_q[DEPTH-1];
 
 endmodule

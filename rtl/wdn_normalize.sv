@@ -4,13 +4,12 @@ module wdn_normalize #(
   input  logic             clk,
   input  logic [WIDTH-1:0] value,
   output logic [5:0]       exponent,
-  output logic [15:0]      mantissa,
-  output logic             zero
+  output logic [15:0]      mantissa
 );
 
   logic [5:0]       length;
   logic [5:0]       shift_q;
-  logic [WIDTH-1:0] value_q;
+  logic [WIDTH-1:0] value_n_q;
 
   always_comb begin
     length = '0;
@@ -21,17 +20,16 @@ module wdn_normalize #(
     end
   end
 
-  // exponent
+  // exponent, with the value kept inverted for the shift
   always_ff @(posedge clk) begin
     shift_q <= (length > 6'd16) ? length - 6'd16 : '0;
-    value_q <= value;
+    value_n_q <= ~value;
   end
 
   // mantissa
   always_ff @(posedge clk) begin
-    mantissa <= 16'(value_q >> shift_q);
+    mantissa <= 16'(~value_n_q >> shift_q);
     exponent <= shift_q;
-    zero <= (value_q == '0);
   end
 
 endmodule

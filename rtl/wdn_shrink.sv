@@ -35,8 +35,10 @@ module wdn_shrink
   // the read stream holds column 0 this many cycles after rd_start
   localparam int READ_READY = 32;
   // pipeline tail after the last column is taken: pop register, input register,
-  // core input register, core, output register, and margin
-  localparam int TAIL = 1 + 1 + 1 + 43 + 1 + 3;
+  // core, output register, and margin
+  localparam int TAIL = 1 + 1 + 38 + 1 + 3;
+  // slots since a frame start stay below H + 35, which 12 bits hold for H up to 2048
+  localparam int RELATIVE_BITS = 12;
 
   logic                                 gated_clk;
   logic                                 active_q;
@@ -44,19 +46,17 @@ module wdn_shrink
   logic [5:0]                           tail_q;
 
   logic                                 slot_start_q;
-  logic [SLOT_BITS-1:0]                 slot_index_q;
-  logic [11:0]                          width_q;
-  logic [11:0]                          height_q;
+  logic [RELATIVE_BITS-1:0]             slot_index_q;
   logic [FRAMES-1:0]                    entry_valid_q;
-  logic [FRAMES-1:0][SLOT_BITS-1:0]     entry_start_q;
+  logic [FRAMES-1:0][RELATIVE_BITS-1:0] entry_start_q;
 
   logic                                 slot_start_d1_q;
-  logic [FRAMES-1:0][SLOT_BITS-1:0]     relative_q;
+  logic [FRAMES-1:0][RELATIVE_BITS-1:0] relative_q;
   logic [FRAMES-1:0]                    relative_valid_q;
-  logic [SLOT_BITS-1:0]                 limit_l1_q;
-  logic [SLOT_BITS-1:0]                 limit_l2_even_q;
-  logic [SLOT_BITS-1:0]                 limit_l2_odd_q;
-  logic [SLOT_BITS-1:0]                 limit_l3_q;
+  logic [RELATIVE_BITS-1:0]             limit_l1_q;
+  logic [RELATIVE_BITS-1:0]             limit_l2_even_q;
+  logic [RELATIVE_BITS-1:0]             limit_l2_odd_q;
+  logic [RELATIVE_BITS-1:0]             limit_l3_q;
 
   logic [FRAMES-1:0]                    hit;
   logic [FRAMES-1:0]                    hit_level3;
@@ -96,16 +96,9 @@ module wdn_shrink
   logic                                 take_q;
   logic                                 take_first_q;
   logic                                 take_last_q;
-  logic [1:0]                           take_set_q;
   logic [TARGETS-1:0]                   pop_q;
   logic [PARENTS-1:0]                   parent_pop_q;
 
-  logic [TARGETS-1:0][2:0][15:0]        window_data_q;
-  logic [PARENTS-1:0][15:0]             parent_data_q;
-  logic                                 beat_valid_q;
-  logic                                 beat_first_q;
-  logic                                 beat_last_q;
-  logic [1:0]                           beat_set_q;
   logic                                 core_valid_q;
   logic                                 core_first_q;
   logic                                 core_last_q;
@@ -113,9 +106,6 @@ module wdn_shrink
   logic [1:0]                           core_set_q;
   logic [2:0][15:0]                     core_window_q;
   logic [15:0]                          core_parent_q;
-  logic [2:0]                           target;
-  logic [2:0][15:0]                     selected_window;
-  logic [15:0]                          selected_parent;
 
   logic                                 next_valid;
   logic                                 next_first;
@@ -162,15 +152,15 @@ module wdn_shrink
   end
 
   always_ff @(posedge clk) begin
-    slot_index_q <= frame_bus.slot_index;
-    width_q <= frame_bus.width;
-    height_q <= frame_bus.height;
+    slot_index_q <= RELATIVE_BITS'(frame_bus.slot_index);
     for (int f = 0; f < FRAMES; f++) begin
-      entry_start_q[f] <= frame_bus.frames[f].start_slot;
+      entry_start_q[f] <= RELATIVE_BITS'(frame_bus.frames[f].start_slot);
     end
   end
 
   // slots since each frame start, and the last slot of each job kind
+  // The frame size only changes while the block is empty, so the limits and
+  // the job sizes are taken from the frame bus without a copy of their own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_start_d1_q <= 1'b0;
@@ -185,33 +175,47 @@ module wdn_shrink
     for (int f = 0; f < FRAMES; f++) begin
       relative_q[f] <= slot_index_q - entry_start_q[f];
     end
-    limit_l1_q <= SLOT_BITS'(height_q) + 16'd7;
-    limit_l2_even_q <= SLOT_BITS'(height_q) + 16'd16;
-    limit_l2_odd_q <= SLOT_BITS'(height_q) + 16'd14;
-    limit_l3_q <= SLOT_BITS'(height_q) + 16'd23;
+  end
+
+  if (SHARED) begin : g_shared_limits
+    always_ff @(posedge clk) begin
+      limit_l2_even_q <= RELATIVE_BITS'(frame_bus.height) + 12'd16;
+      limit_l2_odd_q <= RELATIVE_BITS'(frame_bus.height) + 12'd14;
+      limit_l3_q <= RELATIVE_BITS'(frame_bus.height) + 12'd23;
+    end
+
+    assign limit_l1_q = '1;
+  end else begin : g_level_one_limit
+    always_ff @(posedge clk) begin
+      limit_l1_q <= RELATIVE_BITS'(frame_bus.height) + 12'd7;
+    end
+
+    assign limit_l2_even_q = '1;
+    assign limit_l2_odd_q = '1;
+    assign limit_l3_q = '1;
   end
 
   // jobs: L1 row k in slot 2k+7, L2 row j in slot 4j+16 (j even) or 4j+14 (j odd), L3 row i in slot 8i+23
   always_comb begin
     for (int f = 0; f < FRAMES; f++) begin
-      logic [SLOT_BITS-1:0] r;
+      logic [RELATIVE_BITS-1:0] r;
       r = relative_q[f];
       hit[f] = 1'b0;
       hit_level3[f] = 1'b0;
       hit_row[f] = '0;
       if (!SHARED) begin
-        hit[f] = r[0] && (r >= 16'd7) && (r < limit_l1_q);
-        hit_row[f] = 11'((r - 16'd7) >> 1);
+        hit[f] = r[0] && (r >= 12'd7) && (r < limit_l1_q);
+        hit_row[f] = 11'((r - 12'd7) >> 1);
       end else if (r[2:0] == 3'd0) begin
-        hit[f] = (r >= 16'd16) && (r < limit_l2_even_q);
-        hit_row[f] = 11'((r - 16'd16) >> 2);
+        hit[f] = (r >= 12'd16) && (r < limit_l2_even_q);
+        hit_row[f] = 11'((r - 12'd16) >> 2);
       end else if (r[2:0] == 3'd2) begin
-        hit[f] = (r >= 16'd14) && (r < limit_l2_odd_q);
-        hit_row[f] = 11'((r - 16'd14) >> 2);
+        hit[f] = (r >= 12'd14) && (r < limit_l2_odd_q);
+        hit_row[f] = 11'((r - 12'd14) >> 2);
       end else if (r[2:0] == 3'd7) begin
-        hit[f] = (r >= 16'd23) && (r < limit_l3_q);
+        hit[f] = (r >= 12'd23) && (r < limit_l3_q);
         hit_level3[f] = 1'b1;
-        hit_row[f] = 11'((r - 16'd23) >> 3);
+        hit_row[f] = 11'((r - 12'd23) >> 3);
       end
       hit[f] = hit[f] && relative_valid_q[f] && slot_start_d1_q;
     end
@@ -281,14 +285,14 @@ module wdn_shrink
       job_row_q <= decode_row_q;
       job_frame_q <= decode_frame_q;
       if (!SHARED) begin
-        job_rows_q <= 11'(height_q >> 1);
-        job_columns_q <= 11'(width_q >> 1);
+        job_rows_q <= 11'(frame_bus.height >> 1);
+        job_columns_q <= 11'(frame_bus.width >> 1);
       end else if (decode_level3_q) begin
-        job_rows_q <= 11'(height_q >> 3);
-        job_columns_q <= 11'(width_q >> 3);
+        job_rows_q <= 11'(frame_bus.height >> 3);
+        job_columns_q <= 11'(frame_bus.width >> 3);
       end else begin
-        job_rows_q <= 11'(height_q >> 2);
-        job_columns_q <= 11'(width_q >> 2);
+        job_rows_q <= 11'(frame_bus.height >> 2);
+        job_columns_q <= 11'(frame_bus.width >> 2);
       end
     end
   end
@@ -389,7 +393,6 @@ module wdn_shrink
   always_ff @(posedge clk) begin
     take_first_q <= (column_q == '0);
     take_last_q <= column_last;
-    take_set_q <= subjob_q;
   end
 
   // busy until the tail has left
@@ -410,58 +413,70 @@ module wdn_shrink
   end
 
   // store data registers
-  always_ff @(posedge gated_clk) begin
-    window_data_q <= win_rd_data;
-    parent_data_q <= parent_rd_data;
-  end
+  // A level-one unit registers its window rows at the store and feeds the core
+  // from there. The shared unit selects the sub-job's ports first and registers
+  // only the selected rows, which is one set instead of six.
+  if (SHARED) begin : g_select
+    logic [1:0]                   take_set_q;
+    logic [2:0]                   target;
+    logic [2:0][15:0]             selected_window;
+    logic [15:0]                  selected_parent;
 
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      beat_valid_q <= 1'b0;
-    end else begin
-      beat_valid_q <= take_q;
+    always_ff @(posedge clk) begin
+      take_set_q <= subjob_q;
     end
-  end
 
-  always_ff @(posedge gated_clk) begin
-    beat_first_q <= take_first_q;
-    beat_last_q <= take_last_q;
-    beat_set_q <= take_set_q;
-  end
+    assign target = job_level3_q ? 3'(take_set_q) + 3'd3 : 3'(take_set_q);
 
-  // select the sub-job's ports
-  assign target = job_level3_q ? 3'(beat_set_q) + 3'd3 : 3'(beat_set_q);
-
-  always_comb begin
-    selected_window = '0;
-    selected_parent = '0;
-    for (int t = 0; t < TARGETS; t++) begin
-      if (!SHARED || target == 3'(t)) begin
-        selected_window = window_data_q[t];
+    always_comb begin
+      selected_window = '0;
+      selected_parent = '0;
+      for (int t = 0; t < TARGETS; t++) begin
+        if (target == 3'(t)) begin
+          selected_window = win_rd_data[t];
+        end
+      end
+      for (int p = 0; p < PARENTS; p++) begin
+        if (take_set_q == 2'(p)) begin
+          selected_parent = parent_rd_data[p];
+        end
       end
     end
-    for (int p = 0; p < PARENTS; p++) begin
-      if (!SHARED || beat_set_q == 2'(p)) begin
-        selected_parent = parent_data_q[p];
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        core_valid_q <= 1'b0;
+      end else begin
+        core_valid_q <= take_q;
       end
     end
-  end
 
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      core_valid_q <= 1'b0;
-    end else begin
-      core_valid_q <= beat_valid_q;
+    always_ff @(posedge gated_clk) begin
+      core_first_q <= take_first_q;
+      core_last_q <= take_last_q;
+      core_level3_q <= job_level3_q;
+      core_set_q <= take_set_q;
+      core_window_q <= selected_window;
+      core_parent_q <= selected_parent;
     end
-  end
+  end else begin : g_register
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        core_valid_q <= 1'b0;
+      end else begin
+        core_valid_q <= take_q;
+      end
+    end
 
-  always_ff @(posedge gated_clk) begin
-    core_first_q <= beat_first_q;
-    core_last_q <= beat_last_q;
-    core_level3_q <= job_level3_q;
-    core_set_q <= beat_set_q;
-    core_window_q <= selected_window;
-    core_parent_q <= selected_parent;
+    always_ff @(posedge gated_clk) begin
+      core_first_q <= take_first_q;
+      core_last_q <= take_last_q;
+      core_window_q <= win_rd_data[0];
+      core_parent_q <= parent_rd_data[0];
+    end
+
+    assign core_level3_q = 1'b0;
+    assign core_set_q = '0;
   end
 
   // level-one raw coefficients are stored in 14 bits

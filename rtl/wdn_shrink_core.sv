@@ -27,72 +27,73 @@ module wdn_shrink_core #(
   output logic [15:0]            out_value
 );
 
-  typedef struct packed {
-    logic        first;
-    logic        last;
-    logic        level3;
-    logic [1:0]  set;
-  } sideband_t;
+  localparam int SQUARE = 2 * WIDTH - 1;
+  localparam int SUM = 2 * WIDTH + 2;
+  localparam int TERM = SUM + 8;
+  localparam int A_LOW = WIDTH / 2;
+  localparam int A_HIGH = WIDTH - A_LOW;
 
-  sideband_t              sideband_s0;
-  sideband_t              sideband_s4;
-  sideband_t              sideband_s5;
-  sideband_t              sideband_s25;
-  sideband_t              sideband_s41;
-  sideband_t              sideband_s42;
-  sideband_t              sideband_s43;
-  logic [WIDTH-1:0]       y1_s39;
-  logic [WIDTH-1:0]       y1_s41;
   logic [2:0][WIDTH-1:0]  window;
-  logic                   valid_s3;
-  logic                   valid_s4;
-  logic                   valid_s42;
-  logic                   valid_s43;
+  logic                   valid_s5;
+  logic                   valid_s22;
+  logic                   valid_s37;
+  logic                   valid_s38;
+  logic                   first_s37;
+  logic                   first_s38;
+  logic [1:0]             set_s5;
+  logic [1:0]             set_s22;
+  logic [1:0]             set_s37;
+  logic [1:0]             set_s38;
+  logic [WIDTH-1:0]       y1_s35;
   logic [SETS-1:0][27:0]  window_offset;
   logic [SETS-1:0][38:0]  gain_numerator;
   logic [SETS-1:0]        offset_ready;
   logic [SETS-1:0]        gain_ready;
-  logic [15:0]            selected_scale;
+  logic [15:0]            scale;
   logic [27:0]            selected_offset;
   logic [38:0]            selected_gain;
   logic                   selected_offset_ready;
   logic                   selected_gain_ready;
-  logic                   valid_s5;
-  logic                   valid_s25;
   logic [31:0]            parent_product;
   logic [34:0]            parent_square;
-  logic [30:0]            centre_square;
-  logic [30:0]            centre_square_s5;
+  logic [SQUARE-1:0]      centre_square;
+  logic [SQUARE-1:0]      centre_square_s5;
   logic [15:0]            parent_magnitude_q;
   logic                   parent_negative_q;
-  logic [15:0]            scale_q;
-  logic [33:0]            window_sum;
+  logic [SUM-1:0]         window_sum;
   logic [34:0]            product_term_q;
-  logic signed [42:0]     window_difference;
-  logic [41:0]            window_term_q;
+  logic signed [TERM:0]   window_difference;
+  logic [TERM-1:0]        window_term_q;
   logic [5:0]             window_exponent;
   logic [5:0]             product_exponent;
   logic [15:0]            window_mantissa;
   logic [15:0]            product_mantissa;
-  logic                   window_zero;
-  logic                   product_zero;
   logic [5:0]             exponent_q;
-  logic                   kill_q;
-  logic                   kill_s39;
   logic [31:0]            mantissa_product;
   logic [4:0]             half_exponent_q;
-  logic [4:0]             half_exponent_s25;
+  logic [4:0]             half_exponent_s22;
   logic                   odd_q;
   logic [31:0]            radicand;
   logic [15:0]            root;
   logic [34:0]            dividend_q;
   logic [11:0]            quotient;
   logic                   saturate;
+  logic [11:0]            gain;
+  logic signed [A_HIGH:0] y1_high;
+  logic signed [A_LOW:0]  y1_low;
+  logic signed [6:0]      gain_high;
+  logic signed [6:0]      gain_low;
+  logic signed [A_HIGH+7:0] high_high_q;
+  logic signed [A_HIGH+7:0] high_low_q;
+  logic signed [A_LOW+7:0]  low_high_q;
+  logic signed [A_LOW+7:0]  low_low_q;
+  logic [WIDTH-1:0]       y1_q;
   logic                   cancel_q;
-  logic                   cancel_s42;
-  logic [WIDTH+11:0]      gain_product;
+  logic                   cancel_s37;
   logic signed [29:0]     bias;
-  logic signed [29:0]     accumulator_q;
+  logic signed [29:0]     accumulator;
+  logic                   unused;
+  logic signed [17:0]     accumulator_q;
   logic signed [17:0]     coarse;
   logic signed [17:0]     fine;
 
@@ -110,45 +111,50 @@ module wdn_shrink_core #(
     .gain_ready     (gain_ready)
   );
 
-  // sideband and valid
-  assign sideband_s0 = '{first: in_first, last: in_last, level3: in_level3, set: in_set};
+  // valid, first and register set of every beat
+  // The level and the registers hold for a whole job, and the last beat of a
+  // row is the one that the next row's first beat or a gap follows.
+  wdn_valid_delay #(.DEPTH (5)) u_valid_s5 (.clk (clk), .rst_n (rst_n), .d (in_valid), .q (valid_s5));
+  wdn_valid_delay #(.DEPTH (17)) u_valid_s22 (.clk (clk), .rst_n (rst_n), .d (valid_s5), .q (valid_s22));
+  wdn_valid_delay #(.DEPTH (15)) u_valid_s37 (.clk (clk), .rst_n (rst_n), .d (valid_s22), .q (valid_s37));
+  wdn_valid_delay #(.DEPTH (1)) u_valid_s38 (.clk (clk), .rst_n (rst_n), .d (valid_s37), .q (valid_s38));
 
-  wdn_delay #(.WIDTH ($bits(sideband_t)), .DEPTH (4)) u_sideband_s4 (.clk (clk), .d (sideband_s0), .q (sideband_s4));
-  wdn_delay #(.WIDTH ($bits(sideband_t)), .DEPTH (1)) u_sideband_s5 (.clk (clk), .d (sideband_s4), .q (sideband_s5));
-  wdn_delay #(.WIDTH ($bits(sideband_t)), .DEPTH (20)) u_sideband_s25 (.clk (clk), .d (sideband_s5), .q (sideband_s25));
-  wdn_delay #(.WIDTH ($bits(sideband_t)), .DEPTH (16)) u_sideband_s41 (.clk (clk), .d (sideband_s25), .q (sideband_s41));
-  wdn_delay #(.WIDTH ($bits(sideband_t)), .DEPTH (1)) u_sideband_s42 (.clk (clk), .d (sideband_s41), .q (sideband_s42));
-  wdn_delay #(.WIDTH ($bits(sideband_t)), .DEPTH (1)) u_sideband_s43 (.clk (clk), .d (sideband_s42), .q (sideband_s43));
+  wdn_delay #(.WIDTH (1), .DEPTH (37)) u_first_s37 (.clk (clk), .d (in_first), .q (first_s37));
+  wdn_delay #(.WIDTH (1), .DEPTH (1)) u_first_s38 (.clk (clk), .d (first_s37), .q (first_s38));
 
-  wdn_delay #(.WIDTH (WIDTH), .DEPTH (39)) u_y1_s39 (.clk (clk), .d (window[1]), .q (y1_s39));
-  wdn_delay #(.WIDTH (WIDTH), .DEPTH (2)) u_y1_s41 (.clk (clk), .d (y1_s39), .q (y1_s41));
+  if (SETS > 1) begin : g_set
+    wdn_delay #(.WIDTH (2), .DEPTH (5)) u_set_s5 (.clk (clk), .d (in_set), .q (set_s5));
+    wdn_delay #(.WIDTH (2), .DEPTH (17)) u_set_s22 (.clk (clk), .d (set_s5), .q (set_s22));
+    wdn_delay #(.WIDTH (2), .DEPTH (15)) u_set_s37 (.clk (clk), .d (set_s22), .q (set_s37));
+    wdn_delay #(.WIDTH (2), .DEPTH (1)) u_set_s38 (.clk (clk), .d (set_s37), .q (set_s38));
+  end else begin : g_no_set
+    logic unused_set;
+    assign unused_set = ^in_set;
+    assign set_s5 = '0;
+    assign set_s22 = '0;
+    assign set_s37 = '0;
+    assign set_s38 = '0;
+  end
 
-  wdn_valid_delay #(.DEPTH (3)) u_valid_s3 (.clk (clk), .rst_n (rst_n), .d (in_valid), .q (valid_s3));
-  wdn_valid_delay #(.DEPTH (1)) u_valid_s4 (.clk (clk), .rst_n (rst_n), .d (valid_s3), .q (valid_s4));
-  wdn_valid_delay #(.DEPTH (1)) u_valid_s5 (.clk (clk), .rst_n (rst_n), .d (valid_s4), .q (valid_s5));
-  wdn_valid_delay #(.DEPTH (20)) u_valid_s25 (.clk (clk), .rst_n (rst_n), .d (valid_s5), .q (valid_s25));
-  wdn_valid_delay #(.DEPTH (17)) u_valid_s42 (.clk (clk), .rst_n (rst_n), .d (valid_s25), .q (valid_s42));
-  wdn_valid_delay #(.DEPTH (1)) u_valid_s43 (.clk (clk), .rst_n (rst_n), .d (valid_s42), .q (valid_s43));
+  wdn_delay #(.WIDTH (WIDTH), .DEPTH (35)) u_y1_s35 (.clk (clk), .d (window[1]), .q (y1_s35));
 
   // the window mirror needs the next column of the same row one cycle behind
-  assert property (@(posedge clk) disable iff (!rst_n) valid_s4 && !sideband_s4.last |-> valid_s3);
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid && !in_last |=> in_valid && !in_first);
+
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid && $past(in_valid) |-> $stable(in_level3));
 
   // registers of the beat's set
   always_comb begin
-    selected_scale = '0;
     selected_offset = '0;
     selected_gain = '0;
     selected_offset_ready = 1'b0;
     selected_gain_ready = 1'b0;
     for (int s = 0; s < SETS; s++) begin
-      if (in_set == 2'(s)) begin
-        selected_scale = parent_scale[s];
-      end
-      if (sideband_s5.set == 2'(s)) begin
+      if (set_s5 == 2'(s)) begin
         selected_offset = window_offset[s];
         selected_offset_ready = offset_ready[s];
       end
-      if (sideband_s25.set == 2'(s)) begin
+      if (set_s22 == 2'(s)) begin
         selected_gain = gain_numerator[s];
         selected_gain_ready = gain_ready[s];
       end
@@ -157,7 +163,7 @@ module wdn_shrink_core #(
 
   // 9n and U of a set must be built before its first beat needs them
   assert property (@(posedge clk) disable iff (!rst_n) valid_s5 |-> selected_offset_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) valid_s25 |-> selected_gain_ready);
+  assert property (@(posedge clk) disable iff (!rst_n) valid_s22 |-> selected_gain_ready);
 
   // window sum of squares, on coefficients that fit WIDTH bits
   for (genvar r = 0; r < 3; r++) begin : g_window
@@ -177,7 +183,7 @@ module wdn_shrink_core #(
     .sum           (window_sum)
   );
 
-  wdn_delay #(.WIDTH (31), .DEPTH (3)) u_centre_square (.clk (clk), .d (centre_square), .q (centre_square_s5));
+  wdn_delay #(.WIDTH (SQUARE), .DEPTH (3)) u_centre_square (.clk (clk), .d (centre_square), .q (centre_square_s5));
 
   // scaled parent and P
   // The parent is scaled as a magnitude, which keeps the products unsigned. A negative
@@ -185,7 +191,23 @@ module wdn_shrink_core #(
   always_ff @(posedge clk) begin
     parent_magnitude_q <= in_parent[15] ? 16'(-in_parent) : in_parent;
     parent_negative_q <= in_parent[15];
-    scale_q <= selected_scale;
+  end
+
+  // a single set keeps its scale for the whole job
+  if (SETS > 1) begin : g_scale
+    logic [15:0] scale_q;
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < SETS; s++) begin
+        if (in_set == 2'(s)) begin
+          scale_q <= parent_scale[s];
+        end
+      end
+    end
+
+    assign scale = scale_q;
+  end else begin : g_fixed_scale
+    assign scale = parent_scale[0];
   end
 
   wdn_multiply #(
@@ -196,7 +218,7 @@ module wdn_shrink_core #(
   ) u_parent_product (
     .clk     (clk),
     .a       (parent_magnitude_q),
-    .b       (scale_q),
+    .b       (scale),
     .addend  ({14{parent_negative_q}}),
     .product (parent_product)
   );
@@ -212,25 +234,24 @@ module wdn_shrink_core #(
   );
 
   always_ff @(posedge clk) begin
-    product_term_q <= 35'(centre_square_s5) + (sideband_s5.level3 ? '0 : parent_square);
+    product_term_q <= 35'(centre_square_s5) + (in_level3 ? '0 : parent_square);
   end
 
   // s9
-  assign window_difference = $signed({1'b0, window_sum, 8'd0}) - $signed({15'd0, selected_offset});
+  assign window_difference = $signed({1'b0, window_sum, 8'd0}) - $signed((TERM + 1)'(selected_offset));
 
   always_ff @(posedge clk) begin
-    window_term_q <= window_difference[42] ? '0 : window_difference[41:0];
+    window_term_q <= window_difference[TERM] ? '0 : window_difference[TERM-1:0];
   end
 
   // mantissas
   wdn_normalize #(
-    .WIDTH (42)
+    .WIDTH (TERM)
   ) u_window_normalize (
     .clk      (clk),
     .value    (window_term_q),
     .exponent (window_exponent),
-    .mantissa (window_mantissa),
-    .zero     (window_zero)
+    .mantissa (window_mantissa)
   );
 
   wdn_normalize #(
@@ -239,13 +260,11 @@ module wdn_shrink_core #(
     .clk      (clk),
     .value    (product_term_q),
     .exponent (product_exponent),
-    .mantissa (product_mantissa),
-    .zero     (product_zero)
+    .mantissa (product_mantissa)
   );
 
   always_ff @(posedge clk) begin
     exponent_q <= window_exponent + product_exponent;
-    kill_q <= window_zero | product_zero;
   end
 
   wdn_multiply #(
@@ -266,6 +285,8 @@ module wdn_shrink_core #(
   end
 
   // square root of the even-exponent mantissa product
+  // A zero mantissa product (s9 or P zero) gives a zero root, which the divide
+  // reports as saturated, so the output is cancelled without a flag of its own.
   assign radicand = odd_q ? (mantissa_product >> 1) : mantissa_product;
 
   wdn_isqrt u_isqrt (
@@ -274,11 +295,11 @@ module wdn_shrink_core #(
     .root     (root)
   );
 
-  wdn_delay #(.WIDTH (5), .DEPTH (15)) u_half_exponent (.clk (clk), .d (half_exponent_q), .q (half_exponent_s25));
+  wdn_delay #(.WIDTH (5), .DEPTH (12)) u_half_exponent (.clk (clk), .d (half_exponent_q), .q (half_exponent_s22));
 
   // U shifted back by the exponent, then divided by the root
   always_ff @(posedge clk) begin
-    dividend_q <= 35'(selected_gain >> 4) >> half_exponent_s25;
+    dividend_q <= 35'(selected_gain >> 4) >> half_exponent_s22;
   end
 
   wdn_divide u_divide (
@@ -289,41 +310,41 @@ module wdn_shrink_core #(
     .saturate (saturate)
   );
 
-  wdn_delay #(.WIDTH (1), .DEPTH (30)) u_kill (.clk (clk), .d (kill_q), .q (kill_s39));
-
-  // y1 * (4096 - rho) as y1 * ~rho + y1
-  wdn_multiply #(
-    .A_WIDTH  (WIDTH),
-    .B_WIDTH  (12),
-    .A_SIGNED (1)
-  ) u_gain_product (
-    .clk     (clk),
-    .a       (y1_s39),
-    .b       (~quotient),
-    .addend  ('0),
-    .product (gain_product)
-  );
+  // y1 * (4096 - rho) as y1 * ~rho + y1, in digit products
+  assign gain = ~quotient;
+  assign y1_high = {y1_s35[WIDTH-1], y1_s35[WIDTH-1:A_LOW]};
+  assign y1_low = {1'b0, y1_s35[A_LOW-1:0]};
+  assign gain_high = {1'b0, gain[11:6]};
+  assign gain_low = {1'b0, gain[5:0]};
 
   always_ff @(posedge clk) begin
-    cancel_q <= kill_s39 | saturate;
+    high_high_q <= y1_high * gain_high;
+    high_low_q <= y1_high * gain_low;
+    low_high_q <= y1_low * gain_high;
+    low_low_q <= y1_low * gain_low;
+    y1_q <= y1_s35;
+    cancel_q <= saturate;
   end
 
-  wdn_delay #(.WIDTH (1), .DEPTH (2)) u_cancel (.clk (clk), .d (cancel_q), .q (cancel_s42));
+  wdn_delay #(.WIDTH (1), .DEPTH (1)) u_cancel (.clk (clk), .d (cancel_q), .q (cancel_s37));
 
   // levels 1 and 2 round twice, which folds into one bias of 2048 + 4 * 2048
-  assign bias = sideband_s41.level3 ? 30'sd2048 : 30'sd10240;
+  assign bias = in_level3 ? 30'sd2048 : 30'sd10240;
+  assign accumulator = (30'(high_high_q) <<< (A_LOW + 6)) + (30'(high_low_q) <<< A_LOW) + (30'(low_high_q) <<< 6) + 30'(low_low_q) + 30'($signed(y1_q)) + bias;
 
   always_ff @(posedge clk) begin
-    accumulator_q <= 30'($signed(gain_product)) + 30'($signed(y1_s41)) + bias;
+    accumulator_q <= accumulator[29:12];
   end
 
-  assign coarse = accumulator_q[29:12];
-  assign fine = 18'(accumulator_q >>> 14);
+  assign unused = ^accumulator[11:0];
+
+  assign coarse = accumulator_q;
+  assign fine = accumulator_q >>> 2;
 
   always_ff @(posedge clk) begin
-    if (cancel_s42) begin
+    if (cancel_s37) begin
       out_value <= '0;
-    end else if (sideband_s42.level3) begin
+    end else if (in_level3) begin
       out_value <= (coarse > 18'sd32767) ? 16'sh7fff : (coarse < -18'sd32768) ? 16'sh8000 : coarse[15:0];
     end else begin
       out_value <= (fine > 18'sd1023) ? 16'sd1023 : (fine < -18'sd1024) ? -16'sd1024 : fine[15:0];
@@ -331,14 +352,14 @@ module wdn_shrink_core #(
   end
 
   // outputs
-  assign next_valid = valid_s42;
-  assign next_first = sideband_s42.first;
-  assign next_level3 = sideband_s42.level3;
-  assign next_set = sideband_s42.set;
-  assign out_valid = valid_s43;
-  assign out_first = sideband_s43.first;
-  assign out_last = sideband_s43.last;
-  assign out_level3 = sideband_s43.level3;
-  assign out_set = sideband_s43.set;
+  assign next_valid = valid_s37;
+  assign next_first = first_s37;
+  assign next_level3 = in_level3;
+  assign next_set = set_s37;
+  assign out_valid = valid_s38;
+  assign out_first = first_s38;
+  assign out_last = !valid_s37 || first_s37;
+  assign out_level3 = in_level3;
+  assign out_set = set_s38;
 
 endmodule

@@ -5,12 +5,13 @@ module wdn_window #(
   input  logic                   first,
   input  logic                   last,
   input  logic [2:0][WIDTH-1:0]  column,
-  output logic [30:0]            centre_square,
-  output logic [33:0]            sum
+  output logic [2*WIDTH-2:0]     centre_square,
+  output logic [2*WIDTH+1:0]     sum
 );
 
   localparam int SQUARE = 2 * WIDTH - 1;
-  localparam int COLUMN = SQUARE + 2;
+  localparam int COLUMN = 2 * WIDTH;
+  localparam int TOTAL = 2 * WIDTH + 2;
 
   logic [2:0][SQUARE-1:0] square;
   logic                   first_q;
@@ -18,6 +19,7 @@ module wdn_window #(
   logic [COLUMN-1:0]      column_sum_q;
   logic [COLUMN-1:0]      column_sum_d1_q;
   logic [COLUMN-1:0]      column_sum_d2_q;
+  logic [COLUMN-1:0]      centre;
   logic [COLUMN-1:0]      left;
   logic [COLUMN-1:0]      right;
 
@@ -32,15 +34,18 @@ module wdn_window #(
     );
   end
 
-  assign centre_square = 31'(square[1]);
+  assign centre_square = square[1];
 
+  // the first delay holds the complement, which saves the inverters between the flops
   always_ff @(posedge clk) begin
     column_sum_q <= COLUMN'(square[0]) + COLUMN'(square[1]) + COLUMN'(square[2]);
-    column_sum_d1_q <= column_sum_q;
-    column_sum_d2_q <= column_sum_d1_q;
+    column_sum_d1_q <= ~column_sum_q;
+    column_sum_d2_q <= ~column_sum_d1_q;
   end
 
-  // flags of the beat in column_sum_d1_q
+  assign centre = ~column_sum_d1_q;
+
+  // flags of the beat in the centre
   wdn_delay #(
     .WIDTH (2),
     .DEPTH (4)
@@ -55,7 +60,7 @@ module wdn_window #(
   assign right = last_q ? column_sum_d2_q : column_sum_q;
 
   always_ff @(posedge clk) begin
-    sum <= 34'(left) + 34'(column_sum_d1_q) + 34'(right);
+    sum <= TOTAL'(left) + TOTAL'(centre) + TOTAL'(right);
   end
 
 endmodule

@@ -131,7 +131,14 @@ module tb_shrink_core #(
         break;
       end
 
-      // registers change only between jobs, with the pipeline empty
+      // the level and the registers change only between jobs, with the pipeline empty
+      if ((level == 3) != in_level3) begin
+        in_valid <= 1'b0;
+        while (beats.size() != 0) begin
+          @(posedge clk);
+        end
+        in_level3 <= (level == 3);
+      end
       if (8'(row_strength) != strength || noise_var[set] != 16'(row_noise_var) || parent_scale[set] != 16'(row_parent_scale)) begin
         in_valid <= 1'b0;
         while (beats.size() != 0) begin
@@ -156,7 +163,6 @@ module tb_shrink_core #(
         in_valid <= 1'b1;
         in_first <= (c == 0);
         in_last <= (c == columns - 1);
-        in_level3 <= (level == 3);
         in_set <= 2'(set);
         in_window <= {16'(below), 16'(centre), 16'(above)};
         in_parent <= 16'(parent);
