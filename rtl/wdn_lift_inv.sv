@@ -233,8 +233,12 @@ module wdn_lift_inv
       inv_rd_start[2] <= {issue_q & next_lower_q, issue_q & next_upper_q};
       ll_rd_start <= issue_q & next_lower_q;
       state_rd_start <= '0;
+      // Written as two bit selects. The sign-off mutant flow writes a
+      // variable-base part-select back as a select with a negative base,
+      // which Verilator 5.046 evaluates as zero.
       if (LEVEL == 1) begin
-        state_rd_start[2 * next_parity_q +: 2] <= {2{issue_q & (next_upper_q | next_emit_q)}};
+        state_rd_start[2 * next_parity_q] <= issue_q & (next_upper_q | next_emit_q);
+        state_rd_start[2 * next_parity_q + 1] <= issue_q & (next_upper_q | next_emit_q);
       end else begin
         state_rd_start[1:0] <= {2{issue_q & next_upper_q}};
       end
@@ -357,7 +361,8 @@ module wdn_lift_inv
     ll_rd_pop = beat & step_lower;
     state_rd_pop = '0;
     if (LEVEL == 1) begin
-      state_rd_pop[2 * step_parity +: 2] = {2{beat & (step_upper | step_emit)}};
+      state_rd_pop[2 * step_parity] = beat & (step_upper | step_emit);
+      state_rd_pop[2 * step_parity + 1] = beat & (step_upper | step_emit);
     end else begin
       state_rd_pop[1:0] = {2{beat & step_upper}};
     end
