@@ -30,6 +30,13 @@ CELL_LIBS := $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIB := $(LIB_DIR)/fakeram_256x128.lib
+# fast corner for hold, the SRAM's single view in both
+FAST_LIBS := $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) $(MACRO_LIB)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -43,6 +50,7 @@ SYNTH_DONT_USE := $(LAYOUT_DONT_USE) SDF*
 export THREADS PLATFORM_DIR TOP
 export BUILD_DIR := $(B)
 export FLOW_LIBS := $(CELL_LIBS) $(MACRO_LIB)
+export FLOW_FAST_LIBS := $(FAST_LIBS)
 export FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 export FLOW_HOOKS := $(PNR_HOOKS)
 export FLOW_DONT_USE := $(LAYOUT_DONT_USE)
@@ -128,7 +136,8 @@ regions: place
 	@cat $(B)/place/regions.txt
 
 clean-stages:
-	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/scan $(B)/place
+	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/scan $(B)/place $(B)/cts $(B)/cts_repair \
+	  $(B)/groute $(B)/droute $(B)/eco $(B)/final $(B)/gds $(B)/views
 
 # unit testbenches, each in its own folder
 UNIT_BUILD := $(B)/unit

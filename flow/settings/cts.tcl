@@ -1,0 +1,37 @@
+# trunk
+# Each letter halves every region of the level before along x or y, from the
+# whole core down to the taps: four levels give 16 taps in two rows of eight.
+set trunk_splits {x x y x}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set entry_buffer BUFx16f_ASAP7_75t_L
+set trunk_ndr clock_trunk
+set trunk_spacing *2
+
+# leaf trees
+set leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_max_skew 20
+set leaf_max_slew 40
+
+# branch balance
+set pad_buffer BUFx2_ASAP7_75t_L
+set pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# SRAM clock pins
+# The SRAMs are clocked ahead of the register leaves to cover their 50 ps
+# hold. Each takes its clock through its own buffer from the ungated tree,
+# padded and sized to the lead.
+set sram_lead 30
+# The lead at FF is about 0.6 of that at SS, so the SS aim sits a little
+# above the middle of the window.
+set sram_lead_aim 34
+set sram_buffer BUFx8_ASAP7_75t_L
+set sram_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# A short feed keeps the SRAM path mostly cells, which speed up at FF like
+# the register leaves do.
+set sram_reach 70
+
+# clock report
+set skew_target 60
+set sram_lead_tolerance 15
+set clock_slew_limit 60
+set worst_leaves 5

@@ -1,0 +1,3 @@
+# timing repair
+set setup_margin 10
+set hold_margin 10
