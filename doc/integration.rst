@@ -45,8 +45,9 @@ Port budgets
      - 4.5 ns of the 10 ns shift period
      - 5.5 ns
 
-Every port is registered next to its pin. The timing views are made with a
-BUFx4 driver and a 5 fF load on every port.
+Every port is registered next to its pin. The sign-off constraints put a
+BUFx4 driver and a 5 fF load on every port. The timing views are made without
+them, as described below.
 
 Routing over the block
 ----------------------
@@ -63,3 +64,66 @@ The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``.
 Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``. Shift runs
 at 10 ns on both clocks with ``scan_en`` at 1. ``scan_en`` is 0 in functional
 operation.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final layout into ``build/views/``,
+after ``make gds`` has written the layout itself
+(``build/final/azolla_wdn.gds``). Each view names the block ``azolla_wdn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Corner
+   * - ``azolla_wdn.lef``
+     - Abstract: outline, signal pins on M4 (west and east) and M5 (south),
+       obstructions on M1 to M7, and ``VDD`` and ``VSS`` as pins on their M8
+       and M9 straps
+     - all
+   * - ``azolla_wdn_ss.lib``, ``azolla_wdn_ff.lib``
+     - Timing model: setup and hold of every input, clock to output of every
+       output, insertion delay of ``clk`` and ``ring_clk``, pin capacitance
+     - SS (0.63 V, 100 °C), FF (0.77 V, 0 °C)
+   * - ``azolla_wdn_ss.spef``, ``azolla_wdn_ff.spef``
+     - Parasitics of every signal net, coupling included
+     - SS, FF
+   * - ``azolla_wdn.v``
+     - Netlist without taps, fillers and decaps
+     - all
+   * - ``azolla_wdn_physical.v``
+     - Netlist of every cell with its supply connections
+     - all
+   * - ``azolla_wdn_func.sdc``, ``azolla_wdn_shift.sdc``
+     - Constraints of the functional and shift modes, as read on the final
+       layout and written out by the timer
+     - all
+   * - ``azolla_wdn.manifest``
+     - File, view, corner and SHA-256 of each file above
+     - all
+
+Each timing model is written in a session of its own with only its corner's
+libraries read, from propagated clocks and extracted parasitics
+(``constraints/views.sdc``). The models carry no driving cell, uncertainty,
+derate or port delay, because the chip applies its own, and a driving cell on
+the clock port would be counted into every arc. ``scan_en`` is left free, so
+one model holds the arcs of both modes. The SRAM has a typical view only, so
+the models are estimates where they rest on it.
+
+In the abstract, M6 and M7 are obstructed except for a channel of 0.096 µm on
+each reserved track (one wire width and the spacing on each side), so that a
+minimum-width wire of the chip is legal there. Each signal pin is cut out of
+the obstructions with the layer's spacing around it.
+
+The port delays in the two SDC files refer to the clock pin of a port register
+at the mean clock arrival, so they hold for this layout only and are written
+again with every layout. The platform's extraction rules hold one RC model,
+so both SPEF files come from the same RC values.
+
+``scripts/check_views.py`` fails the stage unless the abstract, both netlists
+and both models have the same ports (names, directions and widths), each
+model has its corner's voltage and temperature, clock pins ``clk`` and
+``ring_clk`` and an arc at every port, and the abstract keeps its
+obstructions on M1 to M7 and its supply pins on M8 and M9.
