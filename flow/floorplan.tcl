@@ -146,7 +146,8 @@ set pair_w [expr {2 * $macro_w}]
 
 # north field: twelve pairs, thirteen equal channels including both ends
 set north_channel [expr {($core_w - 12 * $pair_w) / 13}]
-set north_y [expr {$core_y1 - $macro_h}]
+set inset [snap [um $field_inset] $row_step]
+set north_y [expr {$core_y1 - $inset - $macro_h}]
 for {set pair 0} {$pair < 12} {incr pair} {
     set x [expr {$core_x0 + [snap [expr {$north_channel + $pair * ($pair_w + $north_channel)}] $site_width]}]
     place_macro_at [find_macro n[expr {2 * $pair}]] $x $north_y R0
@@ -161,12 +162,13 @@ set group_w [expr {3 * $pair_w + 2 * $channel}]
 set center_x [expr {$core_x0 + [snap [expr {$core_w / 2}] $site_width]}]
 set west_x [expr {$center_x - $gap / 2 - $group_w}]
 set east_x [expr {$center_x + $gap / 2}]
+set south_y [expr {$core_y0 + $inset}]
 for {set pair 0} {$pair < 3} {incr pair} {
     set pair_x [expr {$pair * ($pair_w + $channel)}]
-    place_macro_at [find_macro s[expr {2 * $pair}]] [expr {$west_x + $pair_x}] $core_y0 R0
-    place_macro_at [find_macro s[expr {2 * $pair + 1}]] [expr {$west_x + $pair_x + $macro_w}] $core_y0 MY
-    place_macro_at [find_macro s[expr {2 * $pair + 6}]] [expr {$east_x + $pair_x}] $core_y0 R0
-    place_macro_at [find_macro s[expr {2 * $pair + 7}]] [expr {$east_x + $pair_x + $macro_w}] $core_y0 MY
+    place_macro_at [find_macro s[expr {2 * $pair}]] [expr {$west_x + $pair_x}] $south_y R0
+    place_macro_at [find_macro s[expr {2 * $pair + 1}]] [expr {$west_x + $pair_x + $macro_w}] $south_y MY
+    place_macro_at [find_macro s[expr {2 * $pair + 6}]] [expr {$east_x + $pair_x}] $south_y R0
+    place_macro_at [find_macro s[expr {2 * $pair + 7}]] [expr {$east_x + $pair_x + $macro_w}] $south_y MY
 }
 set south_x0 $west_x
 set south_x1 [expr {$east_x + $group_w}]

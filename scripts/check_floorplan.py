@@ -61,8 +61,9 @@ def check_macros(checks, design, masters, settings):
 
     north = ["n%d" % index for index in range(24)]
     south = ["s%d" % index for index in range(12)]
-    checks.expect(all(near(box[name][3], core[3]) for name in north), "north field flush with the north core edge")
-    checks.expect(all(near(box[name][1], core[1]) for name in south), "south field flush with the south core edge")
+    inset = settings["field_inset"]
+    checks.expect(all(near(box[name][3], core[3] - inset) for name in north), "north field %.2f um below the north core edge" % inset)
+    checks.expect(all(near(box[name][1], core[1] + inset) for name in south), "south field %.2f um above the south core edge" % inset)
     checks.expect(all(box[north[index]][0] < box[north[index + 1]][0] for index in range(23)), "N0 to N23 from west to east")
     checks.expect(all(box[south[index]][0] < box[south[index + 1]][0] for index in range(11)), "S0 to S11 from west to east")
     wrong = [name for index, name in enumerate(north + south)

@@ -6,6 +6,10 @@ set core_margin 2.16
 # macro fields
 set macro_master fakeram_256x128
 set halo 1.08
+# Both fields stand one row step off the core edge. Wires that cross the
+# south field on M6 spill into the strip below it, which the die margin alone
+# is too narrow to carry.
+set field_inset 2.16
 set south_channel 8.64
 set clock_gap 25.92
 
