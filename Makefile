@@ -196,7 +196,7 @@ fourstate:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff-quick signoff-mutants signoff-early
+.PHONY: signoff-quick signoff-mutants signoff-early signoff-routed signoff-timing
 
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff/quick
@@ -207,17 +207,49 @@ signoff-mutants:
 signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(B)/signoff/early
 
+# the routed layout's constraints, macros, supplies, wires and slack
+signoff-routed: final
+	signoff run $(SIGNOFF_CONFIG) --only constrained,exceptions,macros,grid,routing,slack \
+	  -j $(SIGNOFF_JOBS) --out $(B)/signoff/routed
+
+# timing and electrical rules between layouts
+signoff-timing: final
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j $(SIGNOFF_JOBS) --out $(B)/signoff/timing
+
 # placed netlist and its equivalence with the RTL
 include tools/equivalence.mk
 
 # later stages and checks, one fragment each
 include $(sort $(wildcard mk/*.mk))
 
+# Whole sign-off: every stage to GDS and the views, the project's own checks,
+# then the sign-off command. Each own check runs whatever the others gave, and
+# the target fails if any of them or the command fails.
+SIGNOFF_WHOLE_JOBS ?= 2
+SIGNOFF_WHOLE_OUT ?= $(B)/signoff/whole
+
+.PHONY: signoff
+
+signoff: gds views
+	@failed=""; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory audit || failed="$$failed audit"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_SIM_STAGE=final SCAN_SIM_CHAINS=$(B)/place/scan_chains.txt || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
+	$(MAKE) --no-print-directory equivalence || failed="$$failed equivalence"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_WHOLE_OUT) || failed="$$failed signoff"; \
+	echo "signoff: own checks and sign-off command failed:$${failed:- none}"; \
+	test -z "$$failed"
+
 .PHONY: netlist equivalence
 
-netlist: place
+# the last netlist of the flow: the routed one
+NETLIST_STAGE ?= final
+
+netlist: $(NETLIST_STAGE)
 	@mkdir -p $(B)/netlist
-	NETLIST_DB=$(B)/place/$(TOP).odb NETLIST_DIR=$(B)/netlist \
+	NETLIST_DB=$(B)/$(NETLIST_STAGE)/$(TOP).odb NETLIST_DIR=$(B)/netlist \
 	  $(PNR_RUN) scripts/write_netlist.tcl > $(B)/netlist/netlist.log 2>&1 || { tail -20 $(B)/netlist/netlist.log; exit 1; }
 
 equivalence: netlist

@@ -17,8 +17,8 @@ Outline
 The core area is the synthesized area of cells and macros at 61% utilization.
 The height is the square root of a third of that area, rounded to a whole
 number of 2.16 um steps. A step of 2.16 um holds both the 0.27 um rows and the
-0.048 um M4 pin tracks of the macros in step, because the macros stand flush
-with the north and south core edges. The width then takes up the rest of the
+0.048 um M4 pin tracks of the macros in step, because the macros stand a
+whole number of steps from the north and south core edges. The width then takes up the rest of the
 area in whole 0.054 um sites. The die adds a margin of 2.16 um on each side
 for the pins.
 
@@ -51,14 +51,14 @@ east, so that every pin edge faces a channel of logic. The script finds each mac
 master and by the map name at the end of its instance path (``u_n7``,
 ``u_s3``).
 
-The north field holds N0 to N23 from west to east in twelve pairs, flush with
-the north core edge. The 238.2 um that the pairs leave of the core width are
+The north field holds N0 to N23 from west to east in twelve pairs, one 2.16 um
+row step below the north core edge. The 238.2 um that the pairs leave of the core width are
 shared equally by thirteen channels of 18.33 um. The two end channels face N0
 and N23, and each of the other eleven serves the facing pin edges of two
 macros.
 
 The south field holds S0 to S5 in the west group and S6 to S11 in the east
-group, three pairs each, flush with the south core edge. Pairs in a group are
+group, three pairs each, one 2.16 um row step above the south core edge. Pairs in a group are
 8.64 um apart. The clock entry between S5 and S6 is 25.92 um wide and holds the
 register channels of S5 and S6 beside the clock, reset and scan enable pins.
 The field is centred on the core and is 261.1 um wide, from 191.4 um to
@@ -69,6 +69,12 @@ the north field, 127.7 um, over a width of 188.2 um.
 Between the two fields the spine is 43.7 um tall. The level-one parent path runs
 from the level-two raw macros in the south field across the spine to the
 level-one stores in the north field.
+
+Both fields stand off the core edge because the read data of S6 to S8 crosses
+the east group to the east end on M6, the only layer that runs east to west
+over the macros. With the macros flush, the router spilled those wires into the
+2.16 um die margin under the field and overflowed there (route-1). The strip
+of rows between each field and its core edge carries them.
 
 Rows are cut 1.08 um clear of every macro on all sides. No cell can stand in
 that keep-out, which leaves the macro pins free for the router.
@@ -272,6 +278,42 @@ through a tree built by location: the sinks are split into groups of at most
 same way under BUFx8 buffers up to the port. The placer's own repair leaves the
 net alone until the tree is built.
 
+Clock tree
+----------
+
+The core clock enters at mid-south and climbs to an H-tree on M6 and M7 with
+16 taps, split x, x, y, x from the centre of the core, built of LVT BUFx16f
+buffers with double-spaced wires. Every register moves to its nearest tap,
+and the leaf trees below the taps are built by the tree builder. Each
+shrinkage unit's clock gate is copied to every tap that serves some of its
+registers, so that gated leaves sit as deep as the others; a copy has the
+same enable and test enable as its original. Branches are padded to one
+arrival. Each SRAM is taken off the tree builder's macro tree and fed by its
+own buffer from the ungated tree, about 30 ps ahead of the register leaves
+(DR-3). The ring clock has its own tree. Every clock net above the last buffer
+before a register or an SRAM is held to M6 and M7 for the router.
+
+After the tree the constraints are read again with propagated clocks, and
+setup is repaired at SS and hold at FF with both corners loaded, with
+``scan_en`` free so that shift paths are repaired too
+(``constraints/flow.sdc``). ``scripts/clock_report.tcl`` then measures, one
+corner a session, the skew among register clock pins, insertion, the SRAM
+lead and the slew at every clock pin, and fails on a skew over 60 ps, a lead
+outside 15 to 45 ps or a slew over 60 ps.
+
+Routing
+-------
+
+Global routing keeps a quarter of the M2 and M3 tracks for pin access, 15% of
+M4 and M5, and none of M6 and M7, whose reserved tracks are already missing
+from the grid. The stage repairs timing on the global routes and fails on any
+overfull gcell edge, so detailed routing starts only from a clean global route.
+Signals route on M2 to M7. The ECO stage times the routed layout on its own
+extraction, repairs what is left, and reroutes only the nets whose cells
+changed. The final stage adds fill and writes the DEF, the netlist and the
+SPEF, and the GDS is merged with the kit's cell layouts. The macros have no
+layout of their own and stay empty cells in the GDS.
+
 Checks
 ------
 
@@ -292,6 +334,14 @@ and the flow settings. It fails when any of these is not met:
 * 16 chains, chains 0 to 14 on the core clock and chain 15 on the ring clock,
   each connected from ``scan_in`` to ``scan_out`` in the listed order, every
   scan flop in one chain and no chain ending on a synchronizer's first stage
+
+``make audit`` runs ``scripts/rule_audit.py`` on the final DEF. It counts
+clock-trunk wire off M6 and M7 (on non-leaf clock nets, beyond 0.5 um of a pin
+of the net, which is the reach of a via stack to the nearest free track),
+padded cells without their padding, and any shape on a reserved track within a
+wire width and spacing. Each count must be zero. ``make scan-sim`` shifts a
+pattern through every chain of a stage's netlist and checks each chain's
+length, order and inversion against ``scan_chains.txt``.
 
 Build
 -----
@@ -327,9 +377,46 @@ changed: the sum of its inputs is kept beside its outputs.
    * - ``check-floorplan``
      - ``scripts/check_floorplan.py``
      - ``place/check_floorplan.txt``
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``cts/azolla_wdn.odb``: the clock trunk, gate copies, leaf trees and
+       SRAM clock buffers
+   * - ``cts-repair``
+     - ``flow/cts_repair.tcl``
+     - ``cts_repair/azolla_wdn.odb``, timing reports, ``sram_hold.txt``
+   * - ``clock-report``
+     - ``scripts/clock_report.tcl``
+     - ``clock_report/slow.txt`` and ``fast.txt``
+   * - ``groute``
+     - ``flow/groute.tcl``
+     - ``groute/azolla_wdn.odb``, ``congestion.rpt`` when an edge is overfull
+   * - ``droute``
+     - ``flow/droute.tcl``
+     - ``droute/azolla_wdn.odb`` and ``.def``, ``drc.rpt``
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``eco/azolla_wdn.odb``, ``changes.txt``
+   * - ``final``
+     - ``flow/final.tcl``
+     - ``final/azolla_wdn.def``, ``.odb``, ``.v`` and ``.spef``
+   * - ``gds``
+     - ``scripts/merge_gds.py``
+     - ``final/azolla_wdn.gds``
+   * - ``views``
+     - ``flow/views_corner.tcl``, ``flow/views.tcl``
+     - ``views/``: the hand-off views (see the integration notes)
+   * - ``audit``
+     - ``scripts/rule_audit.py``
+     - ``audit/rule_audit.txt``
+   * - ``scan-sim``
+     - ``tests/scan/run_scan.py``
+     - ``scan_sim/scan_sim.txt``
 
 ``make early-def`` builds the placed DEF on which ``signoff run --early``
-judges the constraints and the taps. Every target implies the ones above it.
+judges the constraints and the taps. Every target implies the ones above it,
+except the checks, which read what is there. ``make signoff`` builds every
+stage to the GDS and the views, runs the project's own checks and then the
+whole sign-off run, and fails if any of them fails.
 
 Placed layout
 -------------
