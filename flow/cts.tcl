@@ -22,12 +22,13 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A net never shares its name with a cell, which a netlist can't hold.
 proc add_buffer {name master x y input} {
     set cell [$::db findMaster $master]
     set inst [odb::dbInst_create $::block $cell $name]
     $inst setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -191,7 +192,7 @@ foreach gate $gates {
         } else {
             set name [$original getName]_tap$tap
             set copy [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_out]
             $net setSigType CLOCK
             foreach pin [$original getITerms] {
                 set pin_name [[$pin getMTerm] getName]
@@ -317,7 +318,7 @@ proc pad {iterm aim {share 0.5}} {
             break
         }
         set name clock_pad_$::pad_count
-        insert_buffer -buffer_cell $::pad_buffer -load_pins [list $head] -buffer_name $name -net_name $name
+        insert_buffer -buffer_cell $::pad_buffer -load_pins [list $head] -buffer_name $name -net_name ${name}_out
         dict set ::pad_buffers [[[$iterm getNet] getFirstOutput] getInst] 1
         incr ::pad_count
         incr count

@@ -323,7 +323,7 @@ while {[llength $sinks] > $scan_en_fanout} {
     foreach group [groups $sinks $count] {
         set name "scan_en_tree_${level}_${index}"
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         set x 0
         set y 0
         foreach sink $group {
