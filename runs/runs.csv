@@ -20,3 +20,7 @@ signoff-quick-1,sign-off,,,,,,,"lock, design and bench pass; 2.0 pixels a cycle,
 ci-1,landing checks,,,,,,,"8 of 8 steps pass from a clean clone in about 31 minutes"
 ci-2,landing checks,,,,,,,"8 of 8 steps pass from a clean clone in about 28 minutes; mutants open"
 store-1,synth (store alone),-91.5,,,,,,"detail store trial synthesis: 34,961 / 24,590 / 21,753 cells at levels 1-3; single-word fetch not built, needs a new memory map"
+synth-4,synth,,,,,,80329,"201,970 cells, 53,736 registers; shrinkage pipeline shortened and narrowed"
+cts-1,clock tree,17.3,0.0,10.0,,,89575,"place-8 netlist; gate copies per tap: skew 40.8 ps SS, 36.6 ps FF; SRAM lead 12.5 ps at FF under the 15 ps floor"
+route-1a,global route,-215.0,,3.2,141,,87715,"fields flush with the core edge: overflow under the east south group; stage stopped"
+route-1,detailed route,9.9,0.0,9.8,0,0,,"fields one row step off the core edge: no overflow, 0 router violations; audit 3/0/0"
