@@ -70,7 +70,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan pdn scan place early-def image check-floorplan regions clean-stages
+.PHONY: all synth floorplan pdn scan place early-def image check-floorplan regions outline image-final clean-stages
 
 all: place check-floorplan
 
@@ -126,6 +126,11 @@ early-def: place
 image: place
 	@ls -l $(B)/place/$(TOP).png
 
+# picture of the routed layout
+image-final: final
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(B)/final/$(TOP).def LAYOUT_IMAGE=$(B)/final/$(TOP).png \
+	  $(OPENROAD) -no_splash -exit scripts/routed_image.tcl > $(B)/final/image.log 2>&1 || { tail -5 $(B)/final/image.log; exit 1; }
+
 # floorplan and scan targets of the placed design
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/place/$(TOP).def --chains $(B)/place/scan_chains.txt \
@@ -134,6 +139,12 @@ check-floorplan: place
 
 regions: place
 	@cat $(B)/place/regions.txt
+
+# outline at the starting utilization of the synthesized netlist, held against
+# the floorplan's die
+outline: floorplan
+	$(PYTHON) scripts/outline.py --netlist $(B)/synth/$(TOP).v --lef $(FLOW_LEFS) \
+	  --settings flow/settings/floorplan.tcl --def $(B)/floorplan/$(TOP).def | tee $(B)/floorplan/outline.txt
 
 clean-stages:
 	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/scan $(B)/place $(B)/cts $(B)/cts_repair \
@@ -199,7 +210,7 @@ SIGNOFF_JOBS ?= 6
 .PHONY: signoff-quick signoff-mutants signoff-early signoff-routed signoff-timing
 
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff/quick
 
 signoff-mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff/mutants

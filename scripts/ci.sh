@@ -26,13 +26,14 @@ simulation() {
   step simulation "model tests" python3 -m pytest -q model/tests
   step simulation "unit tests" make unit
   step simulation "four-state run of the top" make fourstate
-  step simulation "signoff lock, design, bench, mutants" make signoff-quick
+  step simulation "signoff lock, design, bench, coverage, mutants" make signoff-quick
 }
 
 # layout lane: the flow at full size through detailed routing
 layout() {
   step layout "flow through detailed routing" make final
   step layout "floorplan and scan targets" make check-floorplan
+  step layout "outline from the synthesized netlist" make outline
   step layout "signoff early" make signoff-early
   step layout "signoff on the routed layout" make signoff-routed
   step layout "equivalence of the routed netlist" make equivalence
@@ -50,4 +51,4 @@ passed=$(cat "$logs"/*.steps | grep -c '^passed')
 failed=$(cat "$logs"/*.steps | grep -c '^failed')
 grep '^failed' "$logs"/*.steps | sed 's/^.*failed /failed step: /'
 echo "ci: $passed passed, $failed failed"
-((failed == 0 && passed == 9))
+((failed == 0 && passed == 10))
