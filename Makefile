@@ -218,9 +218,11 @@ signoff-mutants:
 signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(B)/signoff/early
 
-# the routed layout's constraints, macros, supplies, wires and slack
+# The routed layout's constraints, macros, supplies and slack. The router's
+# own violations stop the droute stage; sign-off's routing check takes over
+# an hour at this size and runs in the whole run only.
 signoff-routed: final
-	signoff run $(SIGNOFF_CONFIG) --only constrained,exceptions,macros,grid,routing,slack \
+	signoff run $(SIGNOFF_CONFIG) --only constrained,exceptions,macros,grid,slack \
 	  -j $(SIGNOFF_JOBS) --out $(B)/signoff/routed
 
 # timing and electrical rules between layouts

@@ -26,3 +26,9 @@ close $stream
 puts "router violations: $markers"
 
 check_antennas
+
+# The database is kept for inspection, but a layout with router violations
+# goes no further.
+if {$markers > 0} {
+    error "droute.tcl: $markers router violations"
+}

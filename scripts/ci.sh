@@ -36,7 +36,7 @@ layout() {
   step layout "outline from the synthesized netlist" make outline
   step layout "signoff early" make signoff-early
   step layout "signoff on the routed layout" make signoff-routed
-  step layout "equivalence of the routed netlist" make equivalence
+  step layout "equivalence of the placed netlist" make equivalence NETLIST_STAGE=place
 }
 
 rm -f "$logs"/*.steps

@@ -43,5 +43,18 @@ reason = "bank held stable while the request is high; captured on the synchroniz
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_cdc.status_data"]
-reason = "status snapshot held stable while the status request is high; captured on the synchronized request"
+from = ["u_config_cdc.status_data", "u_config_cdc.status_baseline"]
+reason = "status snapshot and its first-snapshot flag, loaded together and held stable while the status request is high; read on the synchronized request"
+
+# reset pins into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+reason = "asynchronous core reset, sampled as data by the three-flop core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+reason = "asynchronous ring reset, sampled as data by the three-flop ring reset synchronizer"
