@@ -42,8 +42,10 @@ reading the plan, is numbered R2.
        need buffers.
      - The SRAM clock pins are taken from the tree about 30 ps ahead of the
        register leaves and kept out of the flop skew figure.
-     - Hold at FF after the clock tree and the count of hold buffers on SRAM
-       inputs in the runs table (clock-tree stage, not yet run).
+     - Clock report (SRAM lead) and the count of hold buffers on SRAM inputs
+       after the tree: 84 buffers on 48 of 4,968 pins in run whole-1, down
+       from 375 with the first tree (cts-1). The lead misses its 15 ps floor
+       at FF on the earliest SRAMs (13.3 ps), which stays open.
    * - DR-4
      - high
      - An error found on input line 1000 comes after output rows 0 to about
@@ -108,8 +110,8 @@ reading the plan, is numbered R2.
        its middle and end ribs, more than the 60 ps skew target.
      - A balanced H-tree on M6 and M7 from the clock pin at mid-south, with
        the skew budget split between trunk, ribs and leaves.
-     - Skew and insertion at SS and FF from the project's clock script after
-       the tree (clock-tree stage, not yet run).
+     - Clock report after the tree: skew 48.8 ps at SS and 38.8 ps at FF,
+       insertion 438 ps and 279 ps (run whole-1).
    * - DR-12
      - medium
      - The strip between the two fields in the east half would hold the

@@ -12,45 +12,128 @@ target are listed in ``tools/README.rst``.
 Landing checks
 --------------
 
+``scripts/ci.sh`` runs two lanes side by side, and fails if any step fails.
+
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Lane
+     - Step
      - Make target
      - What it covers
-   * - Model tests
+   * - simulation
+     - Model tests
      - (pytest on ``model/tests``)
      - Lifting, shrinkage, register and schedule functions of the reference
        model.
-   * - Unit tests
+   * - simulation
+     - Unit tests
      - ``unit``
      - Lifting, detail store, shrinkage core, register ring and stabilizer
        against their own models.
-   * - Four-state run
+   * - simulation
+     - Four-state run
      - ``fourstate``
      - No control output of the top is unknown after reset.
-   * - Sign-off, lock, design, bench and mutants
+   * - simulation
+     - Sign-off, lock, design, bench, coverage and mutants
      - ``signoff-quick``
      - The locked limits, the design description, the seven runs of the
-       top-level testbench, and the mutants drawn by sign-off.
-   * - Flow to placement
-     - ``place``
-     - Synthesis, floorplan, power grid, scan insertion and placement at full
-       size.
-   * - Floorplan and scan targets
+       top-level testbench, line and branch coverage, and the mutants drawn
+       by sign-off.
+   * - layout
+     - Flow through detailed routing
+     - ``final``
+     - Synthesis to the filled, routed layout at full size. Global routing
+       fails on any overfull gcell edge, detailed routing on any router
+       violation.
+   * - layout
+     - Floorplan and scan targets
      - ``check-floorplan``
      - Utilization, keep-outs, pin sides, macro orientation, scan chains and
        routing layers of the placed design.
-   * - Early sign-off
+   * - layout
+     - Outline
+     - ``outline``
+     - The floorplan's die against the outline at 61% of the synthesized
+       netlist.
+   * - layout
+     - Early sign-off
      - ``signoff-early``
      - Constraints of both modes at every corner, exceptions and taps, on the
        placed DEF.
-   * - Equivalence
-     - ``equivalence``
+   * - layout
+     - Sign-off on the routed layout
+     - ``signoff-routed``
+     - Unconstrained endpoints, exceptions that match nothing, macros,
+       supply connections and slack in both modes at both corners, on
+       extracted parasitics. A miss fails unless ``signoff/pending`` lists it.
+   * - layout
+     - Equivalence
+     - ``equivalence NETLIST_STAGE=place``
      - The placed, scan-stitched netlist against the RTL.
 
-Each build folder sits under ``build/``, which make creates. A sign-off run
-writes to ``build/signoff/quick`` or ``build/signoff/early``.
+Each build folder sits under ``build/``, which make creates. Sign-off's own
+routing check, which repeats the router's check over the whole die, takes over
+an hour at this size and runs only in the whole run (``make signoff``).
+
+The equivalence check of the routed netlist against the RTL
+(``make equivalence``) ended without an answer after 27 minutes on the layout
+of run whole-1: 15,095 compare points behind the copied clock gates stayed
+undecided, also with cloned gates allowed. Sign-off's own ``equiv`` (routed
+netlist against the synthesized one) and ``rtl`` (routed netlist against the
+RTL) checks passed on that layout. The landing checks therefore prove the
+placed netlist, and the routed proof is an open item.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` writes a stage's netlist, builds it in Verilator with cell
+models read from Liberty and a latch model of the clock gate, shifts a pattern
+through every chain with ``scan_en`` at 1, and checks each chain's length,
+order and inversion against ``scan_chains.txt`` (the SDFH cells have only an
+inverted output, so a chain with an odd number of flops inverts). A list with
+two flops swapped fails it. On the routed netlist of run whole-1 all 16 chains
+pass: 3,470 or 3,471 flops on the core clock in chains 0 to 14 and 1,677 on
+the ring clock in chain 15, 53,736 in all. The build takes about 16 minutes
+and 10 GB, so the check runs in ``make signoff`` and not in the landing
+checks.
+
+Mutants
+-------
+
+With the level-one state ports written as bit selects (the mutant flow's
+netlist evaluated a variable-base part-select wrongly in Verilator 5.046),
+sign-off caught 27 of 30 mutants drawn over all modules and 16 of 20 in
+control logic, against bars of 26 and 14. The survivors are weaknesses of the
+bench and stay listed here until a run catches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run sees it
+   * - ``wdn_lift_inv`` line 204, bit 7 of the level-three step number
+     - Level-three steps reach 128 only in frames of over 1,024 rows.
+   * - ``wdn_multiply_tree`` line 36, bit 22 of a destabilizer partial product
+     - Needs large products that the bench's pixel ranges do not reach.
+   * - ``wdn_detail_store`` line 653, one macro grant bit stuck at 1
+     - The grant is for an engine that never asks that macro in the bench's
+       frame sizes.
+   * - ``wdn_lift_fwd`` line 205, ``in_start`` stuck at 1 in level three
+     - Restarting the row register each beat gives the same data in the
+       bench's frames.
+   * - ``wdn_store_arbiter`` line 79, write request stuck at 1
+     - The fast-priority register only changes the order of requests that
+       never meet in the bench.
+   * - ``wdn_lift_fwd`` line 350, bit 1 of the mirror frame tag
+     - Frame tags 2 and 3 are used only after more frames than the bench
+       sends.
+   * - ``wdn_store_write_port`` line 215, ``!pending_free`` stuck at 1
+     - The pending word is always free when the last push comes in the
+       bench's timing.
+
+The reasons are read from the mutated lines and not proved.
 
 Unit testbenches
 ----------------
@@ -111,7 +194,8 @@ as unknown.
 Equivalence
 -----------
 
-The placed database is written out as a netlist (``make netlist``), once
+A stage's database (``NETLIST_STAGE``, by default the final one) is written
+out as a netlist (``make netlist``), once
 whole and once without the scan outputs. The reference is written from the
 RTL, also without ``scan_out``, and the check proves the two equal with
 ``scan_en`` held at 0. Registers are matched freely, the 36 SRAM macros are
@@ -209,6 +293,11 @@ Outside CI
      - Covers
    * - ``unit-full``
      - Every unit testbench, with the full store set.
-   * - ``signoff-mutants``
-     - Mutants of the RTL against the top-level testbench, in
-       ``build/signoff/mutants``. It joins CI once the testbench passes.
+   * - ``signoff``
+     - Every stage to the GDS and the hand-off views, then the floorplan
+       check, the clock report, the rule audit, the scan shift simulation of
+       the routed netlist, the four-state run, equivalence of the routed
+       netlist and the whole sign-off run, in ``build/signoff/whole``. It
+       fails if any of them fails.
+   * - ``clock-report``, ``audit``, ``scan-sim``, ``views``
+     - Each of those checks alone.
