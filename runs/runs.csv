@@ -24,3 +24,5 @@ synth-4,synth,,,,,,80329,"201,970 cells, 53,736 registers; shrinkage pipeline sh
 cts-1,clock tree,17.3,0.0,10.0,,,89575,"place-8 netlist; gate copies per tap: skew 40.8 ps SS, 36.6 ps FF; SRAM lead 12.5 ps at FF under the 15 ps floor"
 route-1a,global route,-215.0,,3.2,141,,87715,"fields flush with the core edge: overflow under the east south group; stage stopped"
 route-1,detailed route,9.9,0.0,9.8,0,0,,"fields one row step off the core edge: no overflow, 0 router violations; audit 3/0/0"
+whole-1,sign-off,5.6,0.0,9.7,0,0,,"whole run of the a3a2e59 layout, stopped after 2 h 16 min: 13 checks pass, crossings 3 entries missing (added after), drc/routing/power/ir not concluded; audit 3/0/0; skew 48.8/38.8 ps"
+ci-3,landing checks,,,,,,,"clean clone of e13d590: 8 steps passed (flow 819 s, early 920 s, signoff-quick 1055 s); routed sign-off still in shift timing after 38 min"

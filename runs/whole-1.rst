@@ -87,6 +87,7 @@ Checks that had ended when this record was written:
    PASS  grid         7 of 7 items passed, 4221 s
    PASS  lvs          7 of 7 items passed, 4901 s
    PASS  gatesim      14 of 14 items passed, 7512 s
+   PASS  macros       7 of 7 items passed, 7743 s
 
 Coverage was 99.9% of lines and 99.5% of branches. The RTL check proved all
 but 1,145 of 166,342 compare points and ran the rest over 20,000 random
@@ -109,4 +110,22 @@ Timing of the functional mode at SS, from the run's timer:
    min hold     +21.0 ps  u_shrink_hl1.core_parent_q[11]$_DFF_P_/SI
    min output   +109.5 ps m_axis_tdata[51]
 
-STATUS_OF_REST
+Timing of the functional mode at FF:
+
+.. code-block:: text
+
+   max setup    +209.5 ps u_store_l3.g_engine[9].g_read.u_port.current_q[8]$_DFFE_PP_/D
+   max output   +187.9 ps m_axis_tuser
+   min hold     +9.7 ps   u_store_l1.g_engine[9].g_read.u_port.current_q[43]$_DFFE_PP_/SI
+   min output   +50.2 ps  m_axis_tdata[27]
+
+The run was stopped at 21:20, after 2 hours 16 minutes, so that the landing
+checks could finish. By then the drc check had finished 42 of the kit deck's
+282 windows (about 15 hours at that rate), the routing check had not started
+its tiles, the power check had not finished the workload's power, and the ir
+check and the timer's shift-mode corners had not run. Those checks are not
+judged by this run and stand in ``signoff/pending`` as not concluded. The
+verdict line was not reached.
+
+At most 29 GB of the 47 GB were in use while this run, the landing checks and
+the scan simulation ran together.
