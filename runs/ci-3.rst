@@ -36,12 +36,15 @@ machine. The simulation lane and the layout lane ran side by side.
      - passed
      - 920 s
    * - Sign-off on the routed layout
-     - functional mode timed at SS and FF with no negative slack; still
-       timing the shift mode after 38 minutes when this record was written
+     - functional mode at SS and FF and shift mode at FF timed with no
+       negative slack (shift hold +9.7 ps, scan_out hold +46.3 ps); the
+       shift mode at SS and TT still running after 43 minutes when this
+       record was written
      - over 2,280 s
    * - Equivalence of the placed netlist
-     - not reached in this run
-     -
+     - not reached in this run; the same step on the layout of run whole-1
+       passed (equivalent, registers free, scan_en held at 0)
+     - 105 s outside the run
 
 The routed-layout step is the longest: the timer runs each mode and corner for
 about 20 minutes on one thread at this size. The run is over the 30-minute aim
