@@ -25,6 +25,25 @@ report_json: report.json
 log_file: eqcheck.log
 endef
 export EQUIV_JOB
+
+# routed netlist against the placed one: the same registers, and the clock
+# tree's copies of each clock gate stand for the gate
+define EQUIV_LAYOUT_JOB
+input_paths: ['in/placed.v', 'in/net.v']
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(FLOW_LIBS)))]
+registers: paired
+cloned_gates: allow
+clock: ['clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+budget_wall_s: $(EQUIV_WALL_S)
+threads: $(EQUIV_THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export EQUIV_LAYOUT_JOB
 equiv_empty :=
 equiv_space := $(equiv_empty) $(equiv_empty)
 equiv_comma := ,
