@@ -207,7 +207,7 @@ fourstate:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff-quick signoff-mutants signoff-early signoff-routed signoff-timing
+.PHONY: signoff-quick signoff-mutants signoff-early signoff-routed signoff-routed-func signoff-routed-shift signoff-routed-layout signoff-timing
 
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(B)/signoff/quick
@@ -218,12 +218,25 @@ signoff-mutants:
 signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(B)/signoff/early
 
-# The routed layout's constraints, macros, supplies and slack. The router's
-# own violations stop the droute stage; sign-off's routing check takes over
-# an hour at this size and runs in the whole run only.
-signoff-routed: final
-	signoff run $(SIGNOFF_CONFIG) --only constrained,exceptions,macros,grid,slack \
-	  -j $(SIGNOFF_JOBS) --out $(B)/signoff/routed
+# The routed layout's constraints and slack, each mode in a run of its own at
+# SS and FF, and its macros and supplies in a third, so that make -j 3 runs the
+# three side by side. The router's own violations stop the droute stage;
+# sign-off's routing check takes over an hour at this size and runs in the
+# whole run only.
+signoff-routed: signoff-routed-func signoff-routed-shift signoff-routed-layout
+
+routed_timing := constrained,exceptions,slack
+signoff_routed = signoff run $(SIGNOFF_CONFIG) -D modes=$(1) --only $(routed_timing) \
+  -j $(SIGNOFF_JOBS) --out $(B)/signoff/routed-$(1)
+
+signoff-routed-func: final
+	$(call signoff_routed,func)
+
+signoff-routed-shift: final
+	$(call signoff_routed,shift)
+
+signoff-routed-layout: final
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid -j $(SIGNOFF_JOBS) --out $(B)/signoff/routed-layout
 
 # timing and electrical rules between layouts
 signoff-timing: final
@@ -255,22 +268,39 @@ signoff: gds views
 	echo "signoff: own checks and sign-off command failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-.PHONY: netlist equivalence
+.PHONY: netlist-place netlist-final equivalence equivalence-rtl equivalence-layout
 
-# the last netlist of the flow: the routed one
-NETLIST_STAGE ?= final
+# functional netlists of the placed and the routed layout
+write_netlist = mkdir -p $(B)/netlist/$(1) && NETLIST_DB=$(B)/$(1)/$(TOP).odb NETLIST_DIR=$(B)/netlist/$(1) \
+  $(PNR_RUN) scripts/write_netlist.tcl > $(B)/netlist/$(1)/netlist.log 2>&1 || { tail -20 $(B)/netlist/$(1)/netlist.log; exit 1; }
 
-netlist: $(NETLIST_STAGE)
-	@mkdir -p $(B)/netlist
-	NETLIST_DB=$(B)/$(NETLIST_STAGE)/$(TOP).odb NETLIST_DIR=$(B)/netlist \
-	  $(PNR_RUN) scripts/write_netlist.tcl > $(B)/netlist/netlist.log 2>&1 || { tail -20 $(B)/netlist/netlist.log; exit 1; }
+netlist-place: place
+	$(call write_netlist,place)
 
-equivalence: netlist
-	rm -rf $(B)/equivalence
-	mkdir -p $(B)/equivalence/in
-	$(call EQUIV_REF,$(B)/equivalence) > $(B)/equivalence/ref.log 2>&1 || { tail -20 $(B)/equivalence/ref.log; exit 1; }
-	cp $(B)/netlist/$(TOP)_functional.v $(B)/equivalence/in/net.v
-	cp -rl $(B)/synth/stages $(B)/equivalence/in/stages
-	printf '%s\n' "$$EQUIV_JOB" > $(B)/equivalence/job.yaml
-	cd $$(realpath $(B)/equivalence) && $(EQUIV_RUN) > run.log 2>&1 || { tail -30 run.log; exit 1; }
-	tail -5 $(B)/equivalence/run.log
+netlist-final: final
+	$(call write_netlist,final)
+
+# The routed netlist is proved equal to the RTL in two steps: the placed,
+# scan-stitched netlist against the RTL with registers free, then the routed
+# netlist against the placed one register by register. A direct proof ends
+# undecided on the copies of the clock gates that the clock tree makes.
+equivalence: equivalence-rtl equivalence-layout
+
+equivalence-rtl: netlist-place
+	rm -rf $(B)/equivalence/rtl
+	mkdir -p $(B)/equivalence/rtl/in
+	$(call EQUIV_REF,$(B)/equivalence/rtl) > $(B)/equivalence/rtl/ref.log 2>&1 || { tail -20 $(B)/equivalence/rtl/ref.log; exit 1; }
+	cp $(B)/netlist/place/$(TOP)_functional.v $(B)/equivalence/rtl/in/net.v
+	cp -rl $(B)/synth/stages $(B)/equivalence/rtl/in/stages
+	printf '%s\n' "$$EQUIV_JOB" > $(B)/equivalence/rtl/job.yaml
+	cd $$(realpath $(B)/equivalence/rtl) && $(EQUIV_RUN) > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	tail -5 $(B)/equivalence/rtl/run.log
+
+equivalence-layout: netlist-place netlist-final
+	rm -rf $(B)/equivalence/layout
+	mkdir -p $(B)/equivalence/layout/in
+	cp $(B)/netlist/place/$(TOP)_functional.v $(B)/equivalence/layout/in/placed.v
+	cp $(B)/netlist/final/$(TOP)_functional.v $(B)/equivalence/layout/in/net.v
+	printf '%s\n' "$$EQUIV_LAYOUT_JOB" > $(B)/equivalence/layout/job.yaml
+	cd $$(realpath $(B)/equivalence/layout) && $(EQUIV_RUN) > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	tail -5 $(B)/equivalence/layout/run.log

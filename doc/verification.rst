@@ -12,7 +12,10 @@ target are listed in ``tools/README.rst``.
 Landing checks
 --------------
 
-``scripts/ci.sh`` runs two lanes side by side, and fails if any step fails.
+``scripts/ci.sh`` runs three lanes side by side, prints each lane's lines as
+they come, and fails if any step fails or outlives its time limit. The layout
+lane marks when placement and routing are done, and the third lane starts its
+steps from those marks.
 
 .. list-table::
    :header-rows: 1
@@ -42,11 +45,10 @@ Landing checks
        top-level testbench, line and branch coverage, and the mutants drawn
        by sign-off.
    * - layout
-     - Flow through detailed routing
-     - ``final``
-     - Synthesis to the filled, routed layout at full size. Global routing
-       fails on any overfull gcell edge, detailed routing on any router
-       violation.
+     - Flow through placement
+     - ``place``
+     - Synthesis, floorplan, power grid, scan insertion and placement at full
+       size.
    * - layout
      - Floorplan and scan targets
      - ``check-floorplan``
@@ -58,32 +60,33 @@ Landing checks
      - The floorplan's die against the outline at 61% of the synthesized
        netlist.
    * - layout
+     - Flow through detailed routing
+     - ``final``
+     - Clock tree, repair, routing, ECO and fill. Global routing fails on any
+       overfull gcell edge, detailed routing on any router violation.
+   * - layout
+     - Sign-off on the routed layout
+     - ``signoff-routed`` (with ``make -j 3``)
+     - Unconstrained endpoints, exceptions that match nothing and slack on
+       extracted parasitics at SS and FF, in a run for each mode, beside a
+       third run for macros and supply connections. A miss fails unless
+       ``signoff/pending`` lists it.
+   * - checks
      - Early sign-off
      - ``signoff-early``
      - Constraints of both modes at every corner, exceptions and taps, on the
-       placed DEF.
-   * - layout
-     - Sign-off on the routed layout
-     - ``signoff-routed``
-     - Unconstrained endpoints, exceptions that match nothing, macros,
-       supply connections and slack in both modes at both corners, on
-       extracted parasitics. A miss fails unless ``signoff/pending`` lists it.
-   * - layout
+       placed DEF, while the layout lane routes.
+   * - checks
      - Equivalence
-     - ``equivalence NETLIST_STAGE=place``
-     - The placed, scan-stitched netlist against the RTL.
+     - ``equivalence``
+     - The routed, scan-stitched netlist against the RTL.
 
-Each build folder sits under ``build/``, which make creates. Sign-off's own
-routing check, which repeats the router's check over the whole die, takes over
-an hour at this size and runs only in the whole run (``make signoff``).
-
-The equivalence check of the routed netlist against the RTL
-(``make equivalence``) ended without an answer after 27 minutes on the layout
-of run whole-1: 15,095 compare points behind the copied clock gates stayed
-undecided, also with cloned gates allowed. Sign-off's own ``equiv`` (routed
-netlist against the synthesized one) and ``rtl`` (routed netlist against the
-RTL) checks passed on that layout. The landing checks therefore prove the
-placed netlist, and the routed proof is an open item.
+Each build folder sits under ``build/``, which make creates. The landing
+checks time each mode at SS and FF only (``signoff/modes-func.toml`` and
+``signoff/modes-shift.toml``). The whole run (``make signoff``) times both
+modes at SS, TT and FF as well (``signoff/modes-all.toml``), and adds
+sign-off's own routing check, which repeats the router's check over the whole
+die and takes over an hour at this size.
 
 Scan shift simulation
 ---------------------
@@ -194,16 +197,25 @@ as unknown.
 Equivalence
 -----------
 
-A stage's database (``NETLIST_STAGE``, by default the final one) is written
-out as a netlist (``make netlist``), once
-whole and once without the scan outputs. The reference is written from the
-RTL, also without ``scan_out``, and the check proves the two equal with
-``scan_en`` held at 0. Registers are matched freely, the 36 SRAM macros are
-compared at their pins, and the synthesis stages guide the search. Both clocks
-are listed, so glitches and clock crossings are not checked here. An X of the
-RTL, which arises where small tables are read past their end, may match
-either value. Only a proof passes, and a run that ends without an answer
-fails.
+The routed netlist is proved equal to the RTL in two steps (``make
+equivalence``). The placed and the routed databases are first written out as
+netlists without the scan outputs. The reference is written from the RTL, also
+without ``scan_out``, and the first proof (``equivalence-rtl``) shows the
+placed, scan-stitched netlist equal to it with ``scan_en`` held at 0.
+Registers are matched freely, the 36 SRAM macros are compared at their pins,
+and the synthesis stages guide the search. An X of the RTL, which arises where
+small tables are read past their end, may match either value. The second
+proof (``equivalence-layout``) shows the routed netlist equal to the placed
+one register by register, with each copy of a clock gate made by the clock
+tree standing for its original. Both clocks are listed in both proofs, so
+glitches and clock crossings are not checked here. Only a proof passes, and a
+run that ends without an answer fails.
+
+The direct proof of the routed netlist against the RTL, with registers free,
+ended without an answer after 27 to 40 minutes on the layout of run whole-1,
+with the clock gates taken as cells, as enables or as copies, and with the
+first ticks left unseen. A run from the named resets was stopped after 23
+minutes without an answer (runs/ci-4.rst).
 
 Run times
 ---------

@@ -1,54 +1,93 @@
 #!/usr/bin/env bash
 # Landing checks. Each step counts as passed or failed; any failure fails the run.
-# The simulation steps and the layout steps run as two lanes side by side.
+# Three lanes run side by side and print as they go, each line marked with its
+# lane. The layout lane leaves a mark after placement and after routing, and
+# the third lane takes each database from there.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 logs=build/ci
 mkdir -p "$logs"
+rm -f "$logs"/*.steps "$logs"/placed "$logs"/routed "$logs"/layout.done
 
+# A step that outlives its share of the run is stopped and counts as failed.
 step() {
-  local lane=$1 name=$2
-  shift 2
+  local lane=$1 name=$2 minutes=$3
+  shift 3
   echo "== $name"
   local start=$SECONDS
-  if "$@"; then
+  if timeout --kill-after=60 "${minutes}m" "$@"; then
     echo "== $name: passed in $((SECONDS - start)) s"
     echo "passed $name" >> "$logs/$lane.steps"
   else
     echo "== $name: FAILED in $((SECONDS - start)) s"
     echo "failed $name" >> "$logs/$lane.steps"
+    return 1
   fi
 }
 
-# simulation lane
+skip() {
+  echo "== $2: skipped, $3"
+  echo "skipped $2" >> "$logs/$1.steps"
+}
+
 simulation() {
-  step simulation "model tests" python3 -m pytest -q model/tests
-  step simulation "unit tests" make unit
-  step simulation "four-state run of the top" make fourstate
-  step simulation "signoff lock, design, bench, coverage, mutants" make signoff-quick
+  step simulation "model tests" 10 python3 -m pytest -q model/tests
+  step simulation "unit tests" 20 make unit
+  step simulation "four-state run of the top" 10 make fourstate
+  step simulation "signoff lock, design, bench, coverage, mutants" 60 make signoff-quick
 }
 
-# layout lane: the flow at full size through detailed routing
+# the flow at full size through detailed routing
 layout() {
-  step layout "flow through detailed routing" make final
-  step layout "floorplan and scan targets" make check-floorplan
-  step layout "outline from the synthesized netlist" make outline
-  step layout "signoff early" make signoff-early
-  step layout "signoff on the routed layout" make signoff-routed
-  step layout "equivalence of the placed netlist" make equivalence NETLIST_STAGE=place
+  step layout "flow through placement" 30 make place && touch "$logs/placed"
+  step layout "floorplan and scan targets" 10 make check-floorplan
+  step layout "outline from the synthesized netlist" 10 make outline
+  if [[ -e "$logs/placed" ]] && step layout "flow through detailed routing" 60 make final; then
+    touch "$logs/routed"
+    step layout "signoff on the routed layout" 90 make -j 3 signoff-routed
+  else
+    skip layout "signoff on the routed layout" "no routed layout"
+  fi
+  touch "$logs/layout.done"
 }
 
-rm -f "$logs"/*.steps
-simulation > "$logs/simulation.log" 2>&1 &
-simulation_pid=$!
-layout > "$logs/layout.log" 2>&1 &
-layout_pid=$!
-wait $simulation_pid $layout_pid
+# Wait for a mark of the layout lane; false if the lane ended without it.
+after() {
+  until [[ -e "$logs/$1" || -e "$logs/layout.done" ]]; do
+    sleep 10
+  done
+  [[ -e "$logs/$1" ]]
+}
 
-cat "$logs/simulation.log" "$logs/layout.log"
+# constraints and taps on the placed layout, then the routed netlist's proof
+checks() {
+  if after placed; then
+    step checks "signoff early" 40 make signoff-early SIGNOFF_JOBS=2
+  else
+    skip checks "signoff early" "no placed layout"
+  fi
+  if after routed; then
+    step checks "equivalence of the routed netlist" 50 make equivalence EQUIV_THREADS=4
+  else
+    skip checks "equivalence of the routed netlist" "no routed layout"
+  fi
+}
+
+mark() {
+  sed -u "s/^/[$1] /" | tee "$logs/$1.log"
+}
+
+simulation 2>&1 | mark simulation &
+simulation_pid=$!
+layout 2>&1 | mark layout &
+layout_pid=$!
+checks 2>&1 | mark checks &
+checks_pid=$!
+wait $simulation_pid $layout_pid $checks_pid
+
 passed=$(cat "$logs"/*.steps | grep -c '^passed')
-failed=$(cat "$logs"/*.steps | grep -c '^failed')
-grep '^failed' "$logs"/*.steps | sed 's/^.*failed /failed step: /'
-echo "ci: $passed passed, $failed failed"
-((failed == 0 && passed == 10))
+failed=$(cat "$logs"/*.steps | grep -c -v '^passed')
+grep -h -v '^passed' "$logs"/*.steps | sed 's/^\([a-z]*\) /\1 step: /'
+echo "ci: $passed passed, $failed failed or skipped"
+((failed == 0 && passed == 11))

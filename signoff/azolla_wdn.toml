@@ -1,19 +1,17 @@
-include = "signoff/azolla_wdn.limits.toml"
+include = ["signoff/azolla_wdn.limits.toml", "signoff/modes-$modes.toml"]
+name = "azolla_wdn"
 design = "design.json"
 patience = 3
+
+# modes-all times both modes at SS, TT and FF; the landing checks time
+# each mode in a run of its own at SS and FF (-D modes=func, -D modes=shift)
+[vars]
+modes = "all"
 
 [files]
 synth = "build/synth/azolla_wdn.v"
 def = "build/final/azolla_wdn.def"
 gds = "build/final/azolla_wdn.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

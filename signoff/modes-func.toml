@@ -1,0 +1,4 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+corners = ["SS", "FF"]

@@ -1,0 +1,4 @@
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+corners = ["SS", "FF"]
