@@ -218,14 +218,16 @@ signoff-mutants:
 signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(B)/signoff/early
 
-# The routed layout's constraints and slack, each mode in a run of its own at
-# SS and FF, and its macros and supplies in a third, so that make -j 3 runs the
-# three side by side. The router's own violations stop the droute stage;
-# sign-off's routing check takes over an hour at this size and runs in the
-# whole run only.
+# Slack on the routed layout, each mode in a run of its own at SS and FF, and
+# its macros and supplies in a third, so that make -j 3 runs the three side by
+# side. Sign-off's constraint checks need both modes in one run and an hour a
+# mode at this size, so they judge the placed layout in the early run and the
+# routed one in the whole run. The router's own violations stop the droute
+# stage, and a net without wire stops the final stage; sign-off's routing
+# check takes over an hour at this size and runs in the whole run only.
 signoff-routed: signoff-routed-func signoff-routed-shift signoff-routed-layout
 
-routed_timing := constrained,exceptions,slack
+routed_timing := slack
 signoff_routed = signoff run $(SIGNOFF_CONFIG) -D modes=$(1) --only $(routed_timing) \
   -j $(SIGNOFF_JOBS) --out $(B)/signoff/routed-$(1)
 

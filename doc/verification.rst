@@ -63,30 +63,38 @@ steps from those marks.
      - Flow through detailed routing
      - ``final``
      - Clock tree, repair, routing, ECO and fill. Global routing fails on any
-       overfull gcell edge, detailed routing on any router violation.
+       overfull gcell edge, detailed routing on any router violation, and the
+       final stage on any signal or clock net with two or more pins and no
+       wire (``flow/check_routed.tcl``).
    * - layout
      - Sign-off on the routed layout
      - ``signoff-routed`` (with ``make -j 3``)
-     - Unconstrained endpoints, exceptions that match nothing and slack on
-       extracted parasitics at SS and FF, in a run for each mode, beside a
-       third run for macros and supply connections. A miss fails unless
-       ``signoff/pending`` lists it.
+     - Slack on extracted parasitics at SS and FF, in a run for each mode,
+       beside a third run for macros and supply connections. A miss fails
+       unless ``signoff/pending`` lists it.
    * - checks
      - Early sign-off
      - ``signoff-early``
-     - Constraints of both modes at every corner, exceptions and taps, on the
-       placed DEF, while the layout lane routes.
+     - Unconstrained endpoints, constraints that match nothing, exceptions
+       and taps, in both modes at every corner, on the placed DEF, while the
+       layout lane routes.
    * - checks
      - Equivalence
      - ``equivalence``
      - The routed, scan-stitched netlist against the RTL.
 
 Each build folder sits under ``build/``, which make creates. The landing
-checks time each mode at SS and FF only (``signoff/modes-func.toml`` and
-``signoff/modes-shift.toml``). The whole run (``make signoff``) times both
-modes at SS, TT and FF as well (``signoff/modes-all.toml``), and adds
-sign-off's own routing check, which repeats the router's check over the whole
-die and takes over an hour at this size.
+checks time each mode at SS and FF only, in a run of its own
+(``signoff/modes-func.toml`` and ``signoff/modes-shift.toml``). Sign-off's
+constraint checks need both modes in one run, and took about an hour a mode
+on the routed layout at this size, so the landing checks judge them on the
+placed layout, and the whole run (``make signoff``) on the routed one. The
+whole run times both modes at SS, TT and FF (``signoff/modes-all.toml``), and
+adds sign-off's own routing check, which repeats the router's check over the
+whole die and takes over an hour at this size.
+
+The final stage's check for nets without wire was seen to fail on a copy of
+the routed database of run whole-1 with the wire of one signal net removed.
 
 Scan shift simulation
 ---------------------

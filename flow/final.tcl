@@ -8,6 +8,7 @@ source_hook final
 filler_placement $fill_cells
 global_connect
 check_placement
+source flow/check_routed.tcl
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

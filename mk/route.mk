@@ -36,7 +36,7 @@ ECO_STEPS = $(call RESOURCES,eco) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(B)/eco/ec
 eco: droute
 	$(call stage,eco,$(ECO_INPUTS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(FAST_LIBS),odb,ECO_STEPS)
 
-FINAL_INPUTS = $(B)/eco/$(TOP).odb $(ROUTE_COMMON) flow/final.tcl flow/settings/final.tcl \
+FINAL_INPUTS = $(B)/eco/$(TOP).odb $(ROUTE_COMMON) flow/final.tcl flow/check_routed.tcl flow/settings/final.tcl \
   $(wildcard $(PNR_HOOKS)/final.tcl)
 FINAL_STEPS = $(call RESOURCES,final) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(B)/final/final.log
 
