@@ -228,10 +228,9 @@ minutes without an answer (runs/ci-4.rst).
 Run times
 ---------
 
-The times below come from a clean checkout of 94c8a79 with the top-level RTL
-and testbench of the working tree, run on one machine with at most six
-threads at a time (four for placement). CI gives placement eight threads and
-the sign-off runs six jobs.
+The times below come from run ci-4, a clean clone of 16bfb9e, while a whole
+sign-off run shared the machine. The flow used eight threads, and sign-off
+six jobs in each run.
 
 .. list-table::
    :header-rows: 1
@@ -243,48 +242,42 @@ the sign-off runs six jobs.
      - 4 s
      - 90 passed
    * - ``unit``
-     - 1 min 8 s
+     - 60 s
      - passed
    * - ``fourstate``
      - 2 s
-     - failed on RTL assertions, no unknown control output
+     - passed, no unknown control output
    * - ``signoff-quick``
-     - 8 min 5 s (four jobs), 7 min 10 s (six jobs)
-     - SIGNOFF FAIL, all seven testbench runs failed
+     - 19 min 20 s
+     - SIGNOFF PARTIAL, every judged check passed
    * - ``place``
-     - 6 min 22 s
-     - placed, worst setup slack 19 ps
-   * - ``check-floorplan``
-     - 25 s
+     - 5 min 49 s
+     - placed
+   * - ``check-floorplan``, ``outline``
+     - 30 s, 3 s
      - all checks passed
+   * - ``final``
+     - 10 min 43 s
+     - routed with no router violation and no net without wire
+   * - ``signoff-routed``
+     - 34 min 25 s
+     - every judged check passed
    * - ``signoff-early``
-     - 20 min 5 s (four jobs), 19 min 24 s (six jobs)
+     - 31 min 4 s
      - SIGNOFF PARTIAL, every judged check passed
    * - ``equivalence``
-     - 2 min 57 s (two threads), 2 min 22 s (six threads)
-     - equivalent
+     - 4 min 20 s
+     - both proofs equivalent
 
-A second pass of ``scripts/ci.sh`` on the same checkout, with placement
-already built and six threads, took 29 minutes 42 seconds and ended with
-``ci: 6 passed, 2 failed``. From a clean checkout, placement with eight
-threads and the first build of the unit testbenches add about 7 minutes.
-
-The seven testbench runs took 168 s together, and building the testbench in
-Verilator about 5 minutes. The workload and parameter runs saw the first
-output beat one cycle earlier than the model (33,887 cycles against 33,888),
-the ring and reset runs saw a response flit missing at the edge where it was
-due, and the input run stopped on the line-store assertion ``a_row_found``.
-
-The four-state run fails on assertions of ``wdn_lift_lines``, whose paired
-read lanes compare unknown values in every cycle, and on assertions of the
-store ports, the ring map and ``wdn_lift_lines`` in the first two core cycles,
-while their synchronized reset is still unknown. The control outputs stay
-known throughout.
+The whole run of the landing checks took 51 minutes 37 seconds. The seven
+testbench runs take about 130 to 150 s together, which sign-off notes as over
+its 40 s guidance.
 
 Early sign-off time
 -------------------
 
-The early run took 20 minutes. Its first minute judges the taps. The timer
+In a run on the placed layout of 94c8a79 with four jobs and nothing beside
+it, the early run took 20 minutes. Its first minute judges the taps. The timer
 then runs the two modes at the three corners, about 3.5 minutes each, and
 with four jobs these ran in two waves of 3.5 minutes. The audit of each mode
 at the slow corner follows, in one thread: 9 minutes for the functional mode
