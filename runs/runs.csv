@@ -27,4 +27,4 @@ route-1,detailed route,9.9,0.0,9.8,0,0,,"fields one row step off the core edge: 
 whole-1,sign-off,5.6,0.0,9.7,0,0,,"whole run of the a3a2e59 layout, stopped after 2 h 16 min: 13 checks pass, crossings 3 entries missing (added after), drc/routing/power/ir not concluded; audit 3/0/0; skew 48.8/38.8 ps"
 ci-3,landing checks,,,,,,,"clean clone of e13d590: 8 steps passed (flow 819 s, early 920 s, signoff-quick 1055 s); routed sign-off still in shift timing after 38 min"
 ci-4,landing checks,5.6,0.0,9.7,0,0,,"clean clone of 16bfb9e, three lanes: 11 of 11 steps passed in 3,097 s; routed slack per mode at SS and FF (2,065 s); routed netlist proved through the placed one"
-whole-3,sign-off,5.6,0.0,9.7,0,0,,"whole run of the a3a2e59 layout, both modes at SS/TT/FF: slack, power, ir (1.20%/1.26%), lvs, crossings and constraint checks pass; electrical fails (12 ports without buffer); drc open (V7.M7.EN.1, 110 markers); routing still running at the time of writing"
+whole-3,sign-off,5.6,0.0,9.7,0,0,,"whole run of the a3a2e59 layout, both modes at SS/TT/FF: slack, power, ir (1.20%/1.26%), lvs, crossings and constraint checks pass; electrical fails (12 ports without buffer); drc open (V7.M7.EN.1, 110 markers); routing passes; SIGNOFF FAIL after 4 h 34 min"

@@ -43,7 +43,11 @@ Results
      - N/A: the kit has no antenna rules, no view is listed as rebuilt, and
        nothing is frozen
    * - routing
-     - still running over the layout's tiles when this record was written
+     - pass on every judged item (the router's check over the layout's
+       tiles at two tile sizes), and fails only on its unneeded pending row
+   * - record
+     - error: ``runs/signoff.csv`` has no row for the block, since the run
+       was made without ``--record``
 
 The equiv check compared with ``scan_en`` at 0 and without the scan outputs.
 The rtl check rests 1,145 of 166,342 compare points (the accumulators of the
@@ -52,6 +56,23 @@ the SRAMs are estimates, since their timing view is typical only.
 
 Misses
 ------
+
+From the run's report::
+
+   OPEN  drc          3 of 4 items passed, 8210 s
+           fail rule/V7.M7.EN.1: 110 of 'Min. enclosure of V7 by M7 on at least
+           two opposite sides : 11nm' at (315.73, 2.63) in azolla_wdn, (311.38,
+           2.63) in azolla_wdn, (307.28, 8.00) in azolla_wdn and 107 more
+           note: the deck ran on 282 of the die's 1408 windows; --seed draws others
+           note: 143841 markers lie in 14 rules that stock blocks break too, and
+           are not judged
+   FAIL  electrical   12 of 13 items passed, 8545 s
+           fail port_buffers: 12 ports meet logic with no buffer or pad
+           between: ring_rst_n, rst_n, s_axis_tid, s_axis_tlast, s_axis_tuser
+           and 7 more
+   FAIL  ir           2 of 3 items passed, 12692 s
+           fail pending/*: nothing fails under the pending row azolla_wdn:ir:
+           remove the row
 
 drc
    The deck ran on 282 of the die's 1,408 windows. The one judged rule that
@@ -75,8 +96,21 @@ electrical
    places no port buffers; the other ports have one only where repair put
    it.
 
-power
-   Passed, so its pending row is removed.
+power, ir and routing
+   Every judged item passed, so their pending rows are removed.
+
+record
+   Needs a row in ``runs/signoff.csv`` from a whole run made with
+   ``--record``; listed as pending until the next whole run.
+
+The run ended at 06:38 after 4 h 34 min with the verdict line::
+
+   SIGNOFF FAIL azolla_wdn (not signed off): 23 passed; failed: routing, power,
+   ir, electrical, record; open: drc; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+Routing, power and ir failed only on the pending rows that this list carried
+from run whole-1, which are now removed.
 
 Next
 ----
