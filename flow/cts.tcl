@@ -78,8 +78,16 @@ foreach iterm $sram_pins {
 # trunk
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set entry_y [expr {[$core yMin] + $dbu}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set entry_y [expr {[$core yMin] + $row_height / 2}]
 set trunk_nets [list [add_buffer clock_entry $entry_buffer $entry_x $entry_y $core_net]]
+
+# entry buffer input over the clock pin
+set entry [$block findInst clock_entry]
+set input_box [[$entry findITerm A] getBBox]
+set shift [expr {$entry_x - ([$input_box xMin] + [$input_box xMax]) / 2}]
+lassign [$entry getLocation] x y
+$entry setLocation [expr {$x + $shift}] $y
 set root_net [add_buffer clock_trunk_0_0 $trunk_buffer \
     [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}] [lindex $trunk_nets 0]]
 lappend trunk_nets $root_net

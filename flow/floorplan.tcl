@@ -221,7 +221,9 @@ place_column $ring_out $side_pin_layer $die_right $ring_start $pin_pitch
 # clocks, resets and scan enable at mid-south, between the south groups
 set mid [expr {double($center_x) / $dbu}]
 place_row {rst_n scan_en} $south_pin_layer [expr {$mid - 2 * $south_pin_pitch}] 0 $south_pin_pitch
-place_pin -pin_name clk -layer $south_pin_layer -location [list $mid 0] -force_to_die_boundary
+# The clock pin reaches in to just short of the first row, where the entry
+# buffer stands over it, so that the trunk needs no wire below M6.
+place_pin -pin_name clk -layer $south_pin_layer -location [list $mid 0] -pin_size $clock_pin_size -force_to_die_boundary
 place_row {ring_clk ring_rst_n} $south_pin_layer [expr {$mid + $south_pin_pitch}] 0 $south_pin_pitch
 
 # scan chains 0 to 7 south-west and 8 to 15 south-east of the south field

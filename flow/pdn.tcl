@@ -50,7 +50,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cu
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
-pdngen
+# Trimmed, the M7 straps end flush with the V7 arrays of the outermost M8
+# straps, and those cuts lose their M7 end enclosure (V7.M7.EN.1). Untrimmed
+# they run on to the core edge.
+pdngen -skip_trim
 
 # M5 to M6 vias
 # pdngen places no via on a 0.032 um M6 strap, so the router's own VIA56 is

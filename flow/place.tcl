@@ -17,6 +17,12 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets scan_en]
 source flow/scan_stitch.tcl
 
+# port buffers
+# Every switching port meets one buffer, so that the pins present the same
+# load and drive whatever register or chain sits behind them. The clocks are
+# left to the tree and scan_en, held by case analysis, to its own tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

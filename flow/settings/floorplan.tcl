@@ -23,6 +23,7 @@ set side_pin_layer M4
 set south_pin_layer M5
 set pin_pitch 0.864
 set south_pin_pitch 2.16
+set clock_pin_size {0.024 2.0}
 
 # routing layers
 set signal_layers M2-M7

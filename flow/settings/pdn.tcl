@@ -16,9 +16,11 @@ set narrow_width 0.032
 set window 0.256
 
 # M8 and M9 meshes; three narrow M6 straps lie under each M8 strap
+# The offset keeps the top and bottom M8 straps about 0.2 um inside the core,
+# where the M7 straps end.
 set mesh_width 1.6
 set m8_pitch 10.752
-set m8_offset 1.248
+set m8_offset 0.992
 set m9_pitch 21.504
 set m9_offset 2.0
 
