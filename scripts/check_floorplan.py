@@ -116,13 +116,15 @@ def check_pins(checks, design, settings):
     for name, pin in design.pins.items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
-        if pin["x"] is None:
+        if pin["box"] is None:
             sides["unplaced"].append(name)
-        elif near(pin["x"], x0, 0.5):
+            continue
+        left, bottom, right, top = pin["box"]
+        if near(left, x0, 0.5):
             sides["west"].append(name)
-        elif near(pin["x"], x1, 0.5):
+        elif near(right, x1, 0.5):
             sides["east"].append(name)
-        elif near(pin["y"], y0, 0.5):
+        elif near(bottom, y0, 0.5):
             sides["south"].append(name)
         else:
             sides["other"].append(name)

@@ -150,15 +150,21 @@ def read_def(path):
 
     for statement in _statements(_section(text, "PINS")):
         words = statement.replace("(", " ").replace(")", " ").split()
-        pin = {"name": words[1], "layer": None, "x": None, "y": None, "use": "SIGNAL"}
+        pin = {"name": words[1], "layer": None, "x": None, "y": None, "use": "SIGNAL", "box": None}
+        shape = None
         for index, word in enumerate(words):
             if word == "LAYER":
                 pin["layer"] = words[index + 1]
+                shape = [int(value) / unit for value in words[index + 2:index + 6]]
             elif word in ("PLACED", "FIXED", "FIRM") and pin["x"] is None:
                 pin["x"] = int(words[index + 1]) / unit
                 pin["y"] = int(words[index + 2]) / unit
+                if words[index + 3] != "N":
+                    raise ValueError("pin %s: orientation %s is not read" % (pin["name"], words[index + 3]))
             elif word == "USE":
                 pin["use"] = words[index + 1]
+        if shape is not None and pin["x"] is not None:
+            pin["box"] = (pin["x"] + shape[0], pin["y"] + shape[1], pin["x"] + shape[2], pin["y"] + shape[3])
         design.pins[pin["name"]] = pin
 
     for statement in _statements(_section(text, "BLOCKAGES")):
