@@ -197,12 +197,16 @@ return 0.
      - R/W1C
      - 0
      - Bit 0 frame start dropped, bit 1 input error inside a frame, bit 2
-       ring framing error. Sticky; writing 1 clears.
+       ring framing error. Sticky; writing 1 clears. Cleared by a ring
+       reset and kept through a core reset.
    * - 0x008, 0x009
      - FRAMES_IN_0, FRAMES_IN_1
      - R
      - 0
-     - Accepted frames of each plane, 16 bits, wrapping.
+     - Accepted frames of each plane, 16 bits, wrapping. The counters at
+       0x008 to 0x00D are kept in the core: a core reset clears them, and a
+       ring reset does not (they read 0 from the ring reset until the next
+       snapshot lands).
    * - 0x00A, 0x00B
      - FRAMES_OUT_0, FRAMES_OUT_1
      - R
@@ -314,17 +318,22 @@ Where requests meet
    * - Core reset alone
      - Output stops by the fourth core clock edge after ``rst_n`` falls, on a
        beat boundary; frames in flight
-       are lost; the ring keeps its registers; after the reset the committed
-       bank is copied and frame starts wait for it.
+       are lost; the frame and error counters return to 0; the ring keeps its
+       registers and ERROR_FLAGS; after the reset the committed bank is copied
+       and frame starts wait for it.
    * - Ring reset alone
-     - Registers return to defaults; frames in flight keep their set; the
+     - Staging and committed registers and ERROR_FLAGS return to their
+       defaults, and the counters keep the core's counts; frames in flight
+       keep their set; the
        default bank is copied to the core after the reset and frame starts wait
        for it. Flits that enter during the reset, or a packet cut by it, may
        still be forwarded or answered, but none of them takes effect.
    * - Both resets together
      - Both of the above; the copy follows the later release.
    * - Beat in the first cycle after a core reset ends
-     - Ignored: no frame is accepted until the copy has landed.
+     - A frame start there is dropped and counted (START_ERRORS and
+       ERROR_FLAGS bit 0) like any start that breaks the rules, because no
+       frame is accepted until the copy has landed. Other beats are ignored.
    * - Flit in the first cycle after a ring reset ends
      - Taken if it is a header, discarded otherwise. The first cycle after a
        reset is counted from the release of the synchronized reset, three
