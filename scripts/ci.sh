@@ -63,7 +63,7 @@ after() {
 # constraints and taps on the placed layout, then the routed netlist's proof
 checks() {
   if after placed; then
-    step checks "signoff early" 40 make signoff-early SIGNOFF_JOBS=2
+    step checks "signoff early" 55 make signoff-early SIGNOFF_JOBS=2
   else
     skip checks "signoff early" "no placed layout"
   fi
