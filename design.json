@@ -79,15 +79,11 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 117,
+    "seconds": 68,
     "plusargs": [
-      "+test=workload",
-      "+test=params +ring_period_ns=2.3",
-      "+test=input +ring_period_ns=2.3",
-      "+test=ring +ring_period_ns=2.3",
-      "+test=reset_core +ring_period_ns=2.3 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_ring +ring_period_ns=2.3 +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+14"
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=traffic +ring_period_ns=2.3 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=ring +ring_period_ns=2.3"
     ]
   },
   "spec": "doc/specification.rst",

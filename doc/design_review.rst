@@ -25,7 +25,8 @@ reading the plan, is numbered R2.
        14-bit, shrunk 11-bit with an LSB of 4) in the map of the
        specification, 8,962 of 9,216 words.
      - Row-lifetime run of the reference model over back-to-back full frames;
-       live-row assertions in every store; bench comparison with the model.
+       live-row assertions in every store; the frames of the workload and
+       traffic runs compared with the model.
    * - DR-2
      - high
      - The product s·(y1² + y2²) reaches about 2^61; a 32-bit radicand wraps
@@ -34,7 +35,8 @@ reading the plan, is numbered R2.
        shift before the square root, the shift is undone in the divide, and
        the gain is 0 where the radicand is 0.
      - Model unit tests at the edge values; the shrinkage unit test against
-       the model; bench frames with edges and flat regions.
+       the model; traffic run frames of both planes with edges and flat
+       regions.
    * - DR-3
      - high
      - A late SRAM clock makes hold worse: at FF the driving flop's clock to
@@ -53,7 +55,8 @@ reading the plan, is numbered R2.
      - A started frame always leaves with H lines on time; input after a
        later error is replaced by zeros and counted. Only a start that breaks
        the rules is dropped, before any processing.
-     - Bench runs with each input error inside a frame.
+     - Traffic run: five frames, one for each input error, and the error
+       counters.
    * - DR-5
      - high
      - The first budget assumed SLVT flops and no skew; with RVT scan flops,
@@ -69,16 +72,17 @@ reading the plan, is numbered R2.
        frame on the output and in every stage.
      - Width and height are shared by both planes, and a frame of a new size
        is accepted only into an empty block.
-     - Bench run with a size change between back-to-back frames and again
-       after the block has emptied.
+     - Workload run: a start of a new size on the grid behind its frames
+       is dropped, and one after the block has emptied is taken.
    * - DR-7
      - high
      - With two-flit packets and only a valid signal, a ring reset between
        header and data makes the node read data as a header from then on.
      - ``ring_in_first`` and ``ring_out_first`` mark headers, and after a ring
        reset the node discards flits until a header arrives.
-     - Bench run with a ring reset in mid-packet and a ring access in the
-       first cycle after it; ring unit test.
+     - Ring run with ring resets in mid-packet, traffic run with one in
+       mid-packet while frames run, each with a ring access in the first
+       cycle after it; ring unit test.
    * - DR-8
      - high
      - After a ring reset the registers read as defaults while frames keep
@@ -86,16 +90,17 @@ reading the plan, is numbered R2.
        unknown.
      - After either reset the committed bank is copied to the core, and no
        frame start is accepted until the copy has landed.
-     - Bench runs of each reset alone and both together from a random start
-       state; four-state simulation with no unknown control output after
-       reset.
+     - Traffic run with each reset alone in mid-traffic, workload run with
+       both together, each at the minimum lengths from a random start state
+       and with the next frames compared with the model; four-state
+       simulation with no unknown control output after reset.
    * - DR-9
      - medium
      - Four separate writes of a plane's constants let a frame start between
        them and run on half of an update.
      - Staging registers per plane, a commit that moves the whole set, and a
        frame that uses the shadow as it stands at its start.
-     - Bench run with writes and commits while frames of both planes run.
+     - Traffic run with writes and commits while frames of both planes run.
    * - DR-10
      - medium
      - The 5/3 subbands carry unequal noise, so the raw parent sets the
@@ -130,8 +135,8 @@ reading the plan, is numbered R2.
      - Both edges of each reset are synchronized to its clock, so assertion
        reaches every flop on one edge as a timed path; the minimum reset
        length counts the synchronizer's cycles.
-     - Ring unit test with a reset in mid-packet; bench reset runs; the
-       reset paths are timed as ordinary paths.
+     - Ring unit test with a reset in mid-packet; traffic and workload
+       runs; the reset paths are timed as ordinary paths.
    * - R2-2
      - high
      - A core reset during an uncommitted update clears the only committed
@@ -140,8 +145,8 @@ reading the plan, is numbered R2.
      - The ring domain keeps a committed bank per plane, loaded from staging
        only by a commit, and every crossing, the copy after a reset included,
        reads that bank.
-     - Bench run with a core reset between parameter writes and the commit,
-       checking that the next frame uses the old set.
+     - Traffic run with a core reset in mid-traffic between parameter writes
+       and the commit, checking that the next frame uses the old set.
    * - R2-3
      - medium
      - Frame size and noise variances are shared by both planes while commits
@@ -149,5 +154,5 @@ reading the plan, is numbered R2.
        and send a frame of the other.
      - The shared registers have their own staging and commit, and take
        effect at the next frame start of either plane.
-     - Bench run that commits the shared set and sends frames of both
+     - Traffic run that commits the shared set and sends frames of both
        planes.

@@ -41,7 +41,7 @@ steps from those marks.
    * - simulation
      - Sign-off, lock, design, bench, coverage and mutants
      - ``signoff-quick``
-     - The locked limits, the design description, the seven runs of the
+     - The locked limits, the design description, the three runs of the
        top-level testbench, line and branch coverage, and the mutants drawn
        by sign-off.
    * - layout
@@ -110,14 +110,210 @@ the ring clock in chain 15, 53,736 in all. The build takes about 16 minutes
 and 10 GB, so the check runs in ``make signoff`` and not in the landing
 checks.
 
+Top-level testbench
+-------------------
+
+The top-level testbench (``tb/azolla_wdn_tb.sv``) works through the ports of
+the block only. It computes each input frame itself (``wdn_tb_pkg::pixel``),
+checks every ring response against a model of the registers
+(``tb/wdn_ring_agent.sv``), and compares every output beat with the reference
+model's frame and the first beat of each frame with the latency
+(``tb/wdn_stream_checker.sv``). The expected frames in ``tests/cases`` are
+written by ``python3 tests/cases/generate.py``, and its ``--check`` option
+fails on any file that is out of date. Sign-off runs the testbench once for
+each entry of the bench plusargs in the design description. The assertions of
+the RTL are switched on once both resets have acted.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - Run
+     - Ring clock, start
+     - Frames
+     - Covers
+   * - ``workload``
+     - 10 ns, random (seed 14)
+     - Two of 2048 x 32, planes 0 and 1, back to back, after both resets
+     - Both resets together while a frame enters, in both release orders,
+       and the sets that the next frames use (DR-8). Throughput and latency
+       figures and the same latency on every frame. A start of a new size on
+       the grid behind the frames is dropped, and one after the block has
+       emptied is taken (DR-6).
+   * - ``traffic``
+     - 2.3 ns, random (seed 12)
+     - Five of 1088 x 32, planes 0 and 1 in turn, each with an input error
+     - Frames of both planes with edges and flat regions (DR-2), every
+       input error (DR-4), a ring reset in mid-packet (DR-7), each reset
+       alone in mid-traffic and the frames after it (DR-8), writes and
+       commits while frames run (DR-9, R2-2, R2-3) and the frame start
+       rules.
+   * - ``ring``
+     - 2.3 ns, zeros
+     - None
+     - Every register, forwarded packets, malformed packets and ring resets
+       in mid-packet (DR-7).
+
+A random start fills every flop, memory and testbench variable that has no
+initial value with random bits. The ring clock of 2.3 ns shortens the
+register traffic of the runs that use it. The workload keeps the real ratio
+of the clocks, on which the release order of its resets depends.
+
+Both random runs begin with both resets at their minimum lengths, 8 core and
+4 ring cycles, with a frame start in the first core cycle after them, which
+must be ignored, and a read in the first ring cycle, which must be answered.
+
+Workload run
+~~~~~~~~~~~~
+
+Sets 0A and 1A and the size 1088 x 32 are committed, and a frame of plane 0
+starts. About 1,000 cycles into that frame the ring is reset for 4 ring
+cycles, and two ring cycles later the core for 8 core cycles, so the ring is
+released last. The ring is then reset for 4 ring cycles and the core for 100
+core cycles, so the core is released last. A frame start follows in the
+first core cycle after each core reset and a read in the first ring cycle
+after each ring reset, and no frame may be taken until the copy that follows
+the later release has landed.
+
+Plane 1 then gets set 1A again and the size 2048 x 32 is committed. The first
+workload frame, of plane 0, must run on the defaults that the ring reset
+brought back, not on set 0A. While the second frame runs the width is changed
+to 1088. A start of that size on the grid behind the frames is dropped, and
+one after the block has emptied is taken and cut short after eight beats.
+
+Traffic run
+~~~~~~~~~~~
+
+The core is first reset in each core cycle of a commit's transfer. Starts into
+the empty block are dropped while ``CONTROL.enable`` is 0 and while the width
+is 1056. Sets 0A and 1A and the size 1088 x 32 are committed, and frames 0 to
+4 follow:
+
+.. list-table:: Traffic frames
+   :header-rows: 1
+
+   * - Frame
+     - Plane and image
+     - Parameters
+     - Input error
+   * - 0
+     - 1, phantom
+     - set 1A
+     - no beat on beat 40 of line 0
+   * - 1
+     - 0, blocks
+     - set 0A after the core reset, shared defaults
+     - TLAST on beat 100 of line 24
+   * - 2
+     - 1, bands of extreme values
+     - set 1B from the second of two commits, shared set 1
+     - no TLAST on the last beat of line 28
+   * - 3
+     - 0, phantom
+     - set 0X (largest A, smallest B), shared set 1
+     - a beat off the cadence before beat 17 of line 20
+   * - 4
+     - 1, blocks
+     - defaults after the ring reset
+     - TUSER on beat 64 of line 26
+
+A frame of plane 0 enters on the grid behind frame 0, and set 0X is written
+to the plane 0 staging registers without a commit. The counters are read
+once that frame has started. The core is reset 1,100 cycles into the output
+of frame 0, with a frame start in its first cycle after the reset. Only the
+first two output lines of frame 0 are compared, which is enough to show
+where its zeros begin. Frame 1 then starts into the empty block and must run
+on the committed set 0A.
+
+Frames 1 to 3 follow each other on the slot grid. The plane 0 and shared
+commits land while frame 1 runs. The second commit of plane 1 arrives just
+over 8 ring and 9 core cycles before frame 2 starts, and a staging write that
+frame 2 must not use follows it. A ring reset cuts a write while frames 2 and
+3 are in flight, a read follows in the first ring cycle after it, and the ring
+is then reset in each ring cycle of a commit's transfer. One slot is left free
+between frames 3 and 4 for a start on the grid with the default size that the
+ring reset brought back and a start off the grid, and both are dropped. The
+counters and error flags are read once frame 4 has left.
+
+Frame sizes and run time
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload uses W = 2048 and H = 32, the smallest height that the interface
+allows. The traffic run uses 1088 x 32, which keeps a width other than a
+power of two in the compared frames at 6% more cycles than 1024. A frame of
+1088 x 32 takes 17,408 cycles and its first beat leaves 18,048 cycles after
+its start. The workload needs 99,424 cycles from its first input beat to its
+last output beat.
+
+The simulator takes about the same time for every core cycle, busy or idle,
+because nearly all of it goes to evaluating the RTL on each rising clock
+edge, so the run time follows the number of core cycles. A frame that
+follows another on the slot grid adds its input time, but a frame that must
+wait for an empty block, as after a reset, adds its latency as well. Even at
+the smallest size that the interface allows, 1024 x 32, such a frame needs
+33,376 cycles, about 10 s. The frame compared after both resets is therefore
+the first workload frame, which adds only the resets, about 6,100 cycles, to
+the workload run. The core reset in mid-traffic comes before frames 1 to 4
+instead of after them, which adds about one latency, 18,100 cycles, to the
+traffic run.
+
+.. list-table:: Run times
+   :header-rows: 1
+
+   * - Runs
+     - Core cycles
+     - Time
+   * - workload
+     - 107,651
+     - 30.1 s
+   * - traffic
+     - 116,003
+     - 35.9 s
+   * - ring
+     - 5,555
+     - 1.8 s
+   * - All three (run bench-3)
+     - 229,209
+     - 67.8 s
+   * - The shortened testbench before this change, four runs
+     - 211,736
+     - 68.3 s
+   * - The seven runs before (run whole-3)
+     - 453,267
+     - about 130 s
+
+Run bench-3 used sign-off's bench build with two jobs on a machine that other
+runs shared, where the simulator managed 2.2 to 2.6 µs of simulated time a
+second. The time depends on that load. In two more rounds from the same
+builds, with each run of the shortened testbench beside its counterpart, the
+three runs took 71.3 s and 75.7 s against 62.9 s and 72.6 s, 8% more on
+average, as the core cycles predict. The workload run also gives the
+activity for sign-off's power check, which now includes the resets at its
+start.
+
+The three runs reach 1,987 of 1,989 lines and 745 of 749 branches of the RTL
+(99.9% and 99.5%, run bench-3), and leave the same points uncovered as the
+shortened testbench before this change and the seven runs before it.
+
+Against the seven runs that the testbench had before, three checks are
+weaker. The frame that the workload run takes after the block has emptied is
+counted and not compared, because comparing it would add a frame of its own,
+35,456 cycles or about 11 s. Frame 0 of the traffic run, the one with the
+missing beat, is compared for its first two output lines only. No frame of
+the smallest width, 1024, is compared at the top level.
+
 Mutants
 -------
 
 With the level-one state ports written as bit selects (the mutant flow's
 netlist evaluated a variable-base part-select wrongly in Verilator 5.046),
-sign-off caught 27 of 30 mutants drawn over all modules and 16 of 20 in
-control logic, against bars of 26 and 14. The survivors are weaknesses of the
-bench and stay listed here until a run catches them:
+sign-off caught 28 of 30 mutants drawn over all modules, with one more proved
+equivalent, and 16 of 20 in control logic, against bars of 26 and 14 (run
+bench-3). The seven runs before caught 27 and 16. The one that the shorter
+testbench adds is a macro grant bit of the level-one detail store
+(``wdn_detail_store`` line 653), which the traffic run catches at W = 1088.
+The survivors are weaknesses of the bench and stay listed here until a run
+catches them:
 
 .. list-table::
    :header-rows: 1
@@ -128,9 +324,6 @@ bench and stay listed here until a run catches them:
      - Level-three steps reach 128 only in frames of over 1,024 rows.
    * - ``wdn_multiply_tree`` line 36, bit 22 of a destabilizer partial product
      - Needs large products that the bench's pixel ranges do not reach.
-   * - ``wdn_detail_store`` line 653, one macro grant bit stuck at 1
-     - The grant is for an engine that never asks that macro in the bench's
-       frame sizes.
    * - ``wdn_lift_fwd`` line 205, ``in_start`` stuck at 1 in level three
      - Restarting the row register each beat gives the same data in the
        bench's frames.
@@ -138,8 +331,9 @@ bench and stay listed here until a run catches them:
      - The fast-priority register only changes the order of requests that
        never meet in the bench.
    * - ``wdn_lift_fwd`` line 350, bit 1 of the mirror frame tag
-     - Frame tags 2 and 3 are used only after more frames than the bench
-       sends.
+     - The traffic run uses tags 2 and 3, and the mutant still survives.
+       Why the mirrored step of those frames is unaffected has not been
+       found.
    * - ``wdn_store_write_port`` line 215, ``!pending_free`` stuck at 1
      - The pending word is always free when the last push comes in the
        bench's timing.
@@ -269,9 +463,10 @@ six jobs in each run.
      - 4 min 20 s
      - both proofs equivalent
 
-The whole run of the landing checks took 51 minutes 37 seconds. The seven
-testbench runs take about 130 to 150 s together, which sign-off notes as over
-its 40 s guidance.
+The whole run of the landing checks took 51 minutes 37 seconds, when the
+testbench still had seven runs. The three runs that replaced them need 51% of
+their core cycles (run bench-3, under Top-level testbench), which sign-off
+still notes as over its 40 s guidance.
 
 Early sign-off time
 -------------------

@@ -4,14 +4,14 @@ module azolla_wdn_tb;
   localparam int WORKLOAD_WIDTH = 2048;
   localparam int WORKLOAD_HEIGHT = 32;
   localparam int WORKLOAD_FRAMES = 2;
-  localparam int WIDTH = 1024;
+  localparam int WIDTH = 1088;
   localparam int HEIGHT = 32;
   localparam int SLOT = WIDTH / 2;
+  localparam int LINE_BEATS = WIDTH / 4;
   localparam longint FRAME_CYCLES = HEIGHT * SLOT;
   localparam string CASES = "tests/cases/";
 
   localparam plane_set_t SET_0A = '{a: 32768, b: 4120, c: 512, d: -32};
-  localparam plane_set_t SET_0B = '{a: 4096, b: -376, c: 4096, d: 24};
   localparam plane_set_t SET_0X = '{a: 65535, b: -8388608, c: 4096, d: 30000};
   localparam plane_set_t SET_1A = '{a: 8192, b: -2152, c: 2048, d: 67};
   localparam plane_set_t SET_1B = '{a: 10923, b: -7485, c: 1536, d: 175};
@@ -200,6 +200,12 @@ module azolla_wdn_tb;
              fault: FAULT_NONE, fault_beat: -1, expected: expected};
   endfunction
 
+  function automatic frame_t with_fault(frame_t frame, int fault, int line, int beat);
+    frame.fault = fault;
+    frame.fault_beat = line * frame.width / 4 + beat;
+    return frame;
+  endfunction
+
   // resets
 
   // Both resets are low from time 0, with random inputs, and are released after their lengths.
@@ -289,27 +295,120 @@ module azolla_wdn_tb;
     wait_until(cycle + 20);
   endtask
 
+  // Both resets are held for their minimum lengths from a random state. The core gets a frame
+  // start in its first cycle after the reset, which must be ignored, and the ring a read, which
+  // must be answered.
+  task automatic power_up_minimum();
+    fork
+      begin
+        power_up(8, 4);
+        ring.read_model(ADDR_ID);
+      end
+      begin
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 40, ""), 8 + SYNC_CYCLES, 8 + SYNC_CYCLES + 16);
+        drive_idle();
+      end
+    join
+    settle();
+    wait_until(cycle + 40);
+    ring.idle(10);
+    ring.read_check(ADDR_FRAMES_IN_0, 0, "frames in after a start in the first cycle");
+  endtask
+
+  // Both resets together while a frame enters, released in both orders. Frame starts after the
+  // core reset ends and before the copy that follows the later release has landed must all be
+  // dropped. The core reset is asserted two ring cycles into the ring reset, so that both
+  // synchronizers have seen their resets before either ends.
+  task automatic reset_both();
+    longint start;
+    ring.write_plane(0, SET_0A);
+    ring.write_plane(1, SET_1A);
+    ring.write(ADDR_FRAME_WIDTH, WIDTH);
+    ring.write(ADDR_FRAME_HEIGHT, HEIGHT);
+    ring.commit(COMMIT_PLANE_0 | COMMIT_PLANE_1 | COMMIT_SHARED);
+    settle();
+    start = cycle + 10;
+    fork
+      drive_frame(make_frame(0, IMAGE_BLOCKS, 3, ""), start);
+      begin
+        wait_until(start + 1001);
+        ring.reset(4);
+        ring.read_model(ADDR_PLANE_0);
+      end
+      begin
+        wait_until(start + 1001);
+        wait (!ring_rst_n);
+        repeat (28)
+          @(negedge clk);
+        core_reset_cutting(8);
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 43, ""), cycle + SYNC_CYCLES, cycle + SYNC_CYCLES + 12);
+        drive_frame(make_frame(1, IMAGE_PHANTOM, 44, ""), cycle, cycle + 16);
+        drive_idle();
+      end
+    join
+    settle();
+    ring.read_check(ADDR_FRAMES_IN_0, 0, "frames in, plane 0, after the ring was released last");
+    ring.read_check(ADDR_FRAMES_IN_1, 0, "frames in, plane 1, after the ring was released last");
+    ring.read_all();
+
+    // the ring released first, then the core
+    fork
+      begin
+        @(negedge clk);
+        core_reset(100);
+        drive_frame(make_frame(1, IMAGE_PHANTOM, 45, ""), cycle + SYNC_CYCLES, cycle + SYNC_CYCLES + 12);
+        drive_frame(make_frame(1, IMAGE_PHANTOM, 46, ""), cycle, cycle + 16);
+        drive_idle();
+      end
+      begin
+        ring.reset(4);
+        ring.read_model(ADDR_ID);
+      end
+    join
+    settle();
+    ring.read_check(ADDR_FRAMES_IN_1, 0, "frames in, plane 1, after the core was released last");
+  endtask
+
   // tests
 
+  // The workload frames are the first to run after both resets, so plane 0 must use its
+  // defaults and not the set 0A committed before them.
   task automatic test_workload();
     frame_t frames [WORKLOAD_FRAMES];
     longint start;
     longint frame_cycles = WORKLOAD_HEIGHT * WORKLOAD_WIDTH / 2;
     real rate;
     real lowest_rate = 1.0e9;
-    power_up(20, 5);
-    settle();
+    logic [31:0] start_errors;
+    power_up_minimum();
+    reset_both();
     ring.write_plane(1, SET_1A);
     ring.write(ADDR_FRAME_WIDTH, WORKLOAD_WIDTH);
     ring.write(ADDR_FRAME_HEIGHT, WORKLOAD_HEIGHT);
     ring.commit(COMMIT_SHARED | COMMIT_PLANE_1);
     settle();
+    ring.read(ADDR_START_ERRORS, start_errors);
     for (int i = 0; i < WORKLOAD_FRAMES; i++)
       frames[i] = make_frame(i % 2, IMAGE_PHANTOM, 21 + i, $sformatf("workload_%0d", i),
                              WORKLOAD_WIDTH, WORKLOAD_HEIGHT);
     start = cycle + 10;
-    for (int i = 0; i < WORKLOAD_FRAMES; i++)
-      drive_frame(frames[i], start + i * frame_cycles);
+    fork
+      begin
+        for (int i = 0; i < WORKLOAD_FRAMES; i++)
+          drive_frame(frames[i], start + i * frame_cycles);
+      end
+      begin
+        wait_until(start + frame_cycles + 200);
+        ring.write(ADDR_FRAME_WIDTH, WIDTH);
+        ring.commit(COMMIT_SHARED);
+        settle();
+      end
+    join
+
+    // on the grid behind the last frame, but of the new size
+    drive_frame(make_frame(0, IMAGE_BLOCKS, 30, ""), start + WORKLOAD_FRAMES * frame_cycles,
+                start + WORKLOAD_FRAMES * frame_cycles + 16);
+    drive_idle();
     drain();
     if (stream.latencies.size() != WORKLOAD_FRAMES) begin
       fail($sformatf("workload: %0d of %0d frames came out", stream.latencies.size(), WORKLOAD_FRAMES));
@@ -326,130 +425,192 @@ module azolla_wdn_tb;
       $display("FIGURE pixels_per_cycle %0.4f", lowest_rate);
       $display("FIGURE latency_cycles %0d", stream.latencies[0]);
     end
-    check_counters((WORKLOAD_FRAMES + 1) / 2, WORKLOAD_FRAMES / 2, (WORKLOAD_FRAMES + 1) / 2,
-                   WORKLOAD_FRAMES / 2, 0, 0, 0);
+
+    // taken once the block is empty, and cut short after eight beats
+    drive_frame(make_frame(0, IMAGE_BLOCKS, 31, ""), cycle + 10, cycle + 26);
+    drive_idle();
+    check_counters((WORKLOAD_FRAMES + 1) / 2 + 1, WORKLOAD_FRAMES / 2, (WORKLOAD_FRAMES + 1) / 2,
+                   WORKLOAD_FRAMES / 2, 16'(start_errors + 1), 1, FLAG_START | FLAG_INPUT);
   endtask
 
-  task automatic test_params();
+  // Frames of both planes back to back at the small size, each with an input error, with
+  // commits, a ring reset and a core reset around them. Frame 0 is cut by the core reset once
+  // two of its output lines have been compared, and frames 1 to 4 follow that reset.
+  task automatic test_traffic();
+    frame_t frames [5];
     longint start;
-    power_up(20, 5);
-    settle();
+    longint gap;
+    longint output_0;
+    int transfer_cycles;
+    logic [31:0] start_errors;
+    power_up_minimum();
+    ring.read_all();
+
+    // a core reset in each core cycle of a commit's transfer, which ends within 12 ring and 12
+    // core cycles of the edge that samples the commit
+    transfer_cycles = ring_cycles_in_core(12) + 12;
+    for (int offset = 0; offset < transfer_cycles; offset++) begin
+      fork
+        ring.commit(COMMIT_SHARED);
+        begin
+          ring.wait_commit_sampled();
+          repeat (offset)
+            @(negedge clk);
+          core_reset(8);
+        end
+      join
+      settle();
+    end
+
+    // Starts into the empty block, dropped while disabled and with a width off the 64 grid. The
+    // status side takes its first snapshot 63 core cycles after a core reset, so the count is
+    // read after that.
+    wait_until(cycle + 80);
+    ring.idle(10);
+    ring.read(ADDR_START_ERRORS, start_errors);
     ring.write_plane(0, SET_0A);
     ring.write_plane(1, SET_1A);
+    ring.write(ADDR_CONTROL, 0);
     ring.write(ADDR_FRAME_WIDTH, WIDTH);
     ring.write(ADDR_FRAME_HEIGHT, HEIGHT);
     ring.commit(COMMIT_PLANE_0 | COMMIT_PLANE_1 | COMMIT_SHARED);
     settle();
+    drive_frame(make_frame(0, IMAGE_BLOCKS, 32, ""), cycle + 10, cycle + 26);
+    drive_idle();
+    ring.write(ADDR_CONTROL, 1);
+    ring.write(ADDR_FRAME_WIDTH, WIDTH - 32);
+    ring.commit(COMMIT_SHARED);
+    settle();
+    drive_frame(make_frame(0, IMAGE_BLOCKS, 33, ""), cycle + 10, cycle + 26);
+    drive_idle();
+    write_size(WIDTH, HEIGHT);
+    wait_until(cycle + 40);
+    ring.idle(10);
+    start_errors = 16'(start_errors + 2);
+    ring.read_check(ADDR_START_ERRORS, start_errors, "start errors while disabled and misfit");
+    ring.read_check(ADDR_FRAMES_IN_0, 0, "frames in while disabled and misfit");
+
+    frames[0] = with_fault(make_frame(1, IMAGE_PHANTOM, 9, "traffic_0"), FAULT_MISSING_BEAT, 0, 40);
+    frames[1] = with_fault(make_frame(0, IMAGE_BLOCKS, 3, "traffic_1"), FAULT_EARLY_LAST, 24, 100);
+    frames[2] = with_fault(make_frame(1, IMAGE_EXTREME, 4, "traffic_2"), FAULT_NO_LAST, 28, LINE_BEATS - 1);
+    frames[3] = with_fault(make_frame(0, IMAGE_PHANTOM, 5, "traffic_3"), FAULT_OFF_CADENCE, 20, 17);
+    frames[4] = with_fault(make_frame(1, IMAGE_BLOCKS, 8, "traffic_4"), FAULT_USER_INSIDE, 26, 64);
+
+    // Frame 0 and the frame behind it are dropped by a core reset that comes with a plane 0
+    // update still in staging, so frame 1 must run on the committed set 0A.
     start = cycle + 10;
+    output_0 = start + 1 + latency(WIDTH);
     fork
       begin
-        drive_frame(make_frame(0, IMAGE_BLOCKS, 3, "blocks3_p0_x0a"), start);
-        drive_frame(make_frame(1, IMAGE_EXTREME, 4, "extreme4_p1_x1b_s1"), start + FRAME_CYCLES);
-        drive_frame(make_frame(0, IMAGE_PHANTOM, 5, "phantom5_p0_x0b_s1"), start + 2 * FRAME_CYCLES);
+        drive_frame(frames[0], start);
+        drive_frame(make_frame(0, IMAGE_BLOCKS, 44, ""), start + FRAME_CYCLES);
+        drive_idle();
       end
       begin
-        // frame 0 keeps set 0A and the reset shared set through these commits
+        ring.write_plane(0, SET_0X);
+        wait_until(start + FRAME_CYCLES + 100);
+        check_counters(1, 1, 0, 0, start_errors, 1, FLAG_START | FLAG_INPUT);
+      end
+      begin
+        wait_cycle(output_0 + 1100);
+        core_reset_cutting(8);
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 45, ""), cycle + SYNC_CYCLES, cycle + SYNC_CYCLES + 16);
+        drive_idle();
+      end
+    join
+
+    // nothing was taken after the core reset, and the ring kept its registers
+    settle();
+    for (int i = 0; i < 4; i++) begin
+      ring.read_model(ADDR_PLANE_0 + i);
+      ring.read_model(ADDR_PLANE_0 + COMMITTED_OFFSET + i);
+    end
+    wait_until(cycle + 40);
+    ring.idle(10);
+    ring.read_check(ADDR_FRAMES_IN_0, 0, "frames in, plane 0, after the core reset");
+    ring.read_check(ADDR_FRAMES_IN_1, 0, "frames in, plane 1, after the core reset");
+    ring.read(ADDR_START_ERRORS, start_errors);
+
+    start = cycle + 10;
+    gap = start + 3 * FRAME_CYCLES;
+    fork
+      begin
+        for (int i = 1; i < 4; i++)
+          drive_frame(frames[i], start + (i - 1) * FRAME_CYCLES);
+
+        // one start on the grid with the default size that the ring reset brought back, one off it
+        drive_frame(make_frame(1, IMAGE_PHANTOM, 42, ""), gap, gap + 16);
+        drive_idle();
+        drive_frame(make_frame(0, IMAGE_PHANTOM, 43, ""), gap + SLOT / 2, gap + SLOT / 2 + 16);
+        drive_idle();
+
+        drive_frame(frames[4], gap + SLOT);
+      end
+      begin
+        // frame 1 keeps set 0A and the reset shared set through these commits
         wait_until(start + 200);
-        ring.write_plane(0, SET_0B);
         ring.commit(COMMIT_PLANE_0);
         write_shared_1();
         ring.commit(COMMIT_SHARED);
 
-        // Two commits of plane 1 in a row, with a write between them. The second commit's data
-        // flit is placed just over 8 ring and 9 core cycles before frame 1 starts, the longest
-        // that its copy may take with the first transfer still in progress. The seven flits up
-        // to it take the rest of the lead.
+        // Two commits of plane 1 in a row, with a write between them, and a staging write that
+        // frame 2 must not see. The second commit's data flit is placed just over 8 ring and 9
+        // core cycles before frame 2 starts, the longest that its copy may take with the first
+        // transfer still in progress.
         ring.write_plane(1, SET_1C);
         wait_until(start + FRAME_CYCLES - ring_cycles_in_core(15) - 20);
         ring.burst_write(ADDR_COMMIT, COMMIT_PLANE_1);
         ring.burst_write(ADDR_PLANE_1 + 3, SET_1B.d);
         ring.burst_write(ADDR_COMMIT, COMMIT_PLANE_1);
+        ring.burst_write(ADDR_PLANE_1 + 2, 777);
         ring.burst_end();
         settle();
         wait_until(start + FRAME_CYCLES + 200);
         if (frame_start_time - ring.commit_time < 8 * ring_period_ns + 9 * period_ns)
-          fail($sformatf("bench: frame 1 starts %0.1f ns after the second commit", frame_start_time - ring.commit_time));
+          fail($sformatf("bench: frame 2 starts %0.1f ns after the second commit", frame_start_time - ring.commit_time));
 
-        // staging only, so frame 2 still takes set 0B
+        // staging only, so frame 3 still takes set 0X
         ring.write_plane(0, SET_0A);
         ring.read_all();
-      end
-    join
-    drain();
-    check_counters(2, 1, 2, 1, 0, 0, 0);
-  endtask
 
-  // Errors inside accepted frames, then frame starts that break the rules, at W = 1024 and 1088.
-  // The missing TLAST falls in the frame of the new width, at the end of its line 30.
-  task automatic test_input();
-    localparam int NEW_WIDTH = 1088;
-    frame_t errored;
-    int faults [4] = '{FAULT_EARLY_LAST, FAULT_MISSING_BEAT, FAULT_OFF_CADENCE, FAULT_USER_INSIDE};
-    int fault_beats [4] = '{5 * 256 + 100, 20 * 256, 12 * 256 + 17, 3 * 256 + 64};
-    string names [4] = '{"error_early_last", "error_missing_beat", "error_off_cadence", "error_user_inside"};
-    longint start;
-    longint last;
-    power_up(20, 5);
-    settle();
-    ring.write_plane(1, SET_1A);
-    ring.write(ADDR_FRAME_WIDTH, WIDTH);
-    ring.write(ADDR_FRAME_HEIGHT, HEIGHT);
-    ring.commit(COMMIT_PLANE_1 | COMMIT_SHARED);
-    settle();
-    start = cycle + 10;
-    last = start + 4 * FRAME_CYCLES;
-    fork
-      begin
-        for (int i = 0; i < 4; i++) begin
-          errored = make_frame(i % 2, IMAGE_PHANTOM, 11 + i, names[i]);
-          errored.fault = faults[i];
-          errored.fault_beat = fault_beats[i];
-          drive_frame(errored, start + i * FRAME_CYCLES);
-        end
-
-        // one beat off the slot grid while the frames are in flight
-        drive_frame(make_frame(0, IMAGE_BLOCKS, 30, ""), last + 2, last + 3 * SLOT);
-        drive_idle();
-
-        // on the grid, but with a new size committed meanwhile
-        drive_frame(make_frame(0, IMAGE_BLOCKS, 31, "", NEW_WIDTH), last + 4 * SLOT, last + 4 * SLOT + NEW_WIDTH);
-        drive_idle();
-      end
-      begin
-        wait_until(last + 200);
-        ring.write(ADDR_FRAME_WIDTH, NEW_WIDTH);
-        ring.commit(COMMIT_SHARED);
+        // a ring reset that cuts a write while frames 2 and 3 run, and a read in the first cycle
+        // after it
+        wait_until(start + 2 * FRAME_CYCLES + 3000);
+        ring.flit(1, 1, ring.header(OP_WRITE, 1, ADDR_PLANE_1));
+        ring.reset(4, 1);
+        ring.read_model(ADDR_PLANE_1);
         settle();
+        ring.read_all();
+
+        // a ring reset in each ring cycle of a commit's transfer (about 9 ring and 6 core cycles)
+        for (int offset = 0; offset < 9 + core_cycles_in_ring(6); offset++) begin
+          ring.write_plane(0, SET_0A);
+          fork
+            ring.commit(COMMIT_PLANE_0);
+            begin
+              ring.wait_commit_sampled();
+              ring.reset_after(offset, 4);
+            end
+          join
+          ring.idle(1);
+          settle();
+        end
+        ring.read_all();
+        ring.write(ADDR_ERROR_FLAGS, FLAG_START | FLAG_INPUT | FLAG_RING);
+
+        wait_until(gap + 10);
+        write_size(WIDTH, HEIGHT);
+        if (cycle >= gap + SLOT / 2)
+          fail("bench: the size came back after the start off the grid");
       end
     join
 
-    // with the block empty, starts are dropped while disabled or with a width off the 64 grid,
-    // and one of the new size is taken
-    wait_until(last + latency(WIDTH) + 20);
-    ring.write(ADDR_CONTROL, 0);
-    ring.commit(COMMIT_SHARED);
-    settle();
-    drive_frame(make_frame(0, IMAGE_BLOCKS, 32, "", NEW_WIDTH), cycle + 10, cycle + 10 + NEW_WIDTH);
-    drive_idle();
-    ring.write(ADDR_CONTROL, 1);
-    ring.write(ADDR_FRAME_WIDTH, NEW_WIDTH - 32);
-    ring.commit(COMMIT_SHARED);
-    settle();
-    drive_frame(make_frame(0, IMAGE_BLOCKS, 33, "", NEW_WIDTH), cycle + 10, cycle + 10 + NEW_WIDTH);
-    drive_idle();
-    ring.write(ADDR_FRAME_WIDTH, NEW_WIDTH);
-    ring.write_plane(0, SET_0X);
-    ring.commit(COMMIT_PLANE_0 | COMMIT_SHARED);
-    settle();
-    errored = make_frame(0, IMAGE_BLOCKS, 8, "error_no_last_w1088", NEW_WIDTH);
-    errored.fault = FAULT_NO_LAST;
-    errored.fault_beat = 30 * NEW_WIDTH / 4 + NEW_WIDTH / 4 - 1;
-    drive_frame(errored, cycle + 11);
     drain();
-    check_counters(3, 2, 3, 2, 4, 5, FLAG_START | FLAG_INPUT);
+    check_counters(2, 2, 2, 2, 16'(start_errors + 2), 4, FLAG_START | FLAG_INPUT);
     ring.write(ADDR_ERROR_FLAGS, FLAG_INPUT);
     ring.read_check(ADDR_ERROR_FLAGS, FLAG_START, "error flags after clearing the input flag");
-    ring.read_check(ADDR_INPUT_ERRORS, 5, "input errors after clearing the flag");
+    ring.read_check(ADDR_INPUT_ERRORS, 4, "input errors after clearing the flag");
+    ring.read_all();
   endtask
 
   task automatic test_ring();
@@ -553,181 +714,6 @@ module azolla_wdn_tb;
       fail($sformatf("ring: error flags 0x%0h after the ring resets", data));
   endtask
 
-  // Both resets start from a random state at their minimum lengths. The core gets a frame start
-  // in its first cycle after the reset, which must be ignored, and the ring a read, which must be
-  // answered.
-  task automatic configure_two_planes();
-    fork
-      begin
-        power_up(8, 4);
-        ring.read_model(ADDR_ID);
-      end
-      begin
-        drive_frame(make_frame(0, IMAGE_PHANTOM, 40, ""), 8 + SYNC_CYCLES, 8 + SYNC_CYCLES + 2 * SLOT);
-        drive_idle();
-      end
-    join
-    settle();
-    ring.read_all();
-    ring.write_plane(0, SET_0A);
-    ring.write_plane(1, SET_1A);
-    ring.write(ADDR_FRAME_WIDTH, WIDTH);
-    ring.write(ADDR_FRAME_HEIGHT, HEIGHT);
-    ring.commit(COMMIT_PLANE_0 | COMMIT_PLANE_1 | COMMIT_SHARED);
-    settle();
-  endtask
-
-  // A transfer ends within 12 ring and 12 core cycles of the edge that samples its commit.
-  task automatic test_reset_core();
-    longint start;
-    longint reset_at;
-    int transfer_cycles;
-    configure_two_planes();
-
-    // a core reset in each core cycle of a commit's transfer
-    transfer_cycles = ring_cycles_in_core(12) + 12;
-    for (int offset = 0; offset < transfer_cycles; offset++) begin
-      fork
-        ring.commit(COMMIT_SHARED);
-        begin
-          ring.wait_commit_sampled();
-          repeat (offset)
-            @(negedge clk);
-          core_reset(8);
-        end
-      join
-      settle();
-    end
-
-    start = cycle + 10;
-    reset_at = start + latency(WIDTH) + 301;
-    fork
-      begin
-        drive_frame(make_frame(0, IMAGE_BLOCKS, 3, "blocks3_p0_x0a"), start);
-        drive_frame(make_frame(1, IMAGE_EXTREME, 4, ""), start + FRAME_CYCLES, reset_at + 9);
-        drive_idle();
-        drive_frame(make_frame(0, IMAGE_PHANTOM, 41, ""), reset_at + 9 + SYNC_CYCLES,
-                    reset_at + 9 + SYNC_CYCLES + 2 * SLOT);
-        drive_idle();
-      end
-      begin
-        // an update left in staging when the core reset comes
-        wait_until(start + FRAME_CYCLES + 300);
-        ring.write_plane(0, SET_0B);
-      end
-      begin
-        wait_cycle(reset_at);
-        core_reset(8);
-      end
-    join
-    settle();
-    for (int i = 0; i < 4; i++) begin
-      ring.read_model(ADDR_PLANE_0 + i);
-      ring.read_model(ADDR_PLANE_0 + COMMITTED_OFFSET + i);
-    end
-
-    drive_frame(make_frame(0, IMAGE_BLOCKS, 3, "blocks3_p0_x0a"), cycle + 10);
-    drain();
-  endtask
-
-  task automatic test_reset_ring();
-    longint start;
-    logic [31:0] start_errors;
-    configure_two_planes();
-    ring.read(ADDR_START_ERRORS, start_errors);
-    start = cycle + 10;
-    fork
-      begin
-        drive_frame(make_frame(0, IMAGE_BLOCKS, 3, "blocks3_p0_x0a"), start);
-
-        // dropped, because the ring reset brought back the default size
-        drive_frame(make_frame(0, IMAGE_PHANTOM, 42, ""), start + FRAME_CYCLES, start + FRAME_CYCLES + 2 * SLOT);
-        drive_idle();
-        drive_frame(make_frame(0, IMAGE_PHANTOM, 1, "phantom1_p0_default"), start + FRAME_CYCLES + 4 * SLOT);
-      end
-      begin
-        wait_until(start + 3000);
-        ring.flit(1, 1, ring.header(OP_WRITE, 1, ADDR_PLANE_1));
-        ring.reset(4, 1);
-        ring.read_model(ADDR_PLANE_1);
-        settle();
-        ring.read_all();
-
-        // a ring reset in each ring cycle of a commit's transfer (about 9 ring and 6 core cycles),
-        // while frame 0 runs
-        for (int offset = 0; offset < 9 + core_cycles_in_ring(6); offset++) begin
-          ring.write_plane(0, SET_0A);
-          fork
-            ring.commit(COMMIT_PLANE_0);
-            begin
-              ring.wait_commit_sampled();
-              ring.reset_after(offset, 4);
-            end
-          join
-          ring.idle(1);
-          settle();
-        end
-        ring.read_all();
-        wait_until(start + FRAME_CYCLES + 100);
-        ring.idle(10);
-        ring.read_check(ADDR_START_ERRORS, 16'(start_errors + 1), "start errors after the default size");
-        write_size(WIDTH, HEIGHT);
-      end
-    join
-    drain();
-  endtask
-
-  // Frame starts after the core reset ends and before the copy that follows the later release
-  // has landed must all be dropped. The core reset is asserted two ring cycles into the ring reset,
-  // so that both synchronizers have seen their resets before either ends.
-  task automatic test_reset_both();
-    longint start;
-    configure_two_planes();
-    start = cycle + 10;
-    fork
-      drive_frame(make_frame(0, IMAGE_BLOCKS, 3, ""), start);
-      begin
-        wait_until(start + 1001);
-        ring.reset(4);
-        ring.read_model(ADDR_PLANE_0);
-      end
-      begin
-        wait_until(start + 1001);
-        wait (!ring_rst_n);
-        repeat (28)
-          @(negedge clk);
-        core_reset_cutting(8);
-        drive_frame(make_frame(0, IMAGE_PHANTOM, 43, ""), cycle + SYNC_CYCLES, cycle + SYNC_CYCLES + 12);
-        drive_frame(make_frame(1, IMAGE_PHANTOM, 44, ""), cycle, cycle + 2 * SLOT);
-        drive_idle();
-      end
-    join
-    settle();
-    ring.read_check(ADDR_FRAMES_IN_0, 0, "frames in, plane 0, after the ring was released last");
-    ring.read_check(ADDR_FRAMES_IN_1, 0, "frames in, plane 1, after the ring was released last");
-    ring.read_all();
-
-    // the ring released first, then the core
-    fork
-      begin
-        @(negedge clk);
-        core_reset(100);
-        drive_frame(make_frame(1, IMAGE_PHANTOM, 45, ""), cycle + SYNC_CYCLES, cycle + SYNC_CYCLES + 12);
-        drive_frame(make_frame(1, IMAGE_PHANTOM, 46, ""), cycle, cycle + SLOT);
-        drive_idle();
-      end
-      begin
-        ring.reset(4);
-        ring.read_model(ADDR_ID);
-      end
-    join
-    settle();
-    ring.read_check(ADDR_FRAMES_IN_1, 0, "frames in, plane 1, after the core was released last");
-    write_size(WIDTH, HEIGHT);
-    drive_frame(make_frame(0, IMAGE_PHANTOM, 1, "phantom1_p0_default"), cycle + 10);
-    drain();
-  endtask
-
   // run
 
   // A random start state gives the design's own assertions garbage until both synchronized
@@ -753,10 +739,9 @@ module azolla_wdn_tb;
     #1;
     case (test)
       "workload": watchdog_cycles = 40000 + 3 * latency(WORKLOAD_WIDTH) + WORKLOAD_FRAMES * WORKLOAD_HEIGHT * WORKLOAD_WIDTH;
-      "input": watchdog_cycles = 200000;
+      "traffic": watchdog_cycles = 40000 + 200 * ring_cycles_in_core(12) + 5 * FRAME_CYCLES + 2 * latency(WIDTH);
       "ring": watchdog_cycles = 50000;
-      "reset_core": watchdog_cycles = 120000 + 400 * ring_cycles_in_core(12);
-      default: watchdog_cycles = 120000;
+      default: watchdog_cycles = 40000;
     endcase
   end
 
@@ -772,12 +757,8 @@ module azolla_wdn_tb;
     #1;
     case (test)
       "workload": test_workload();
-      "params": test_params();
-      "input": test_input();
+      "traffic": test_traffic();
       "ring": test_ring();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
       default: fail($sformatf("no test named %s", test));
     endcase
     ring.idle(4);

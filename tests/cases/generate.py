@@ -24,7 +24,6 @@ PHANTOM, BLOCKS, EXTREME = 0, 1, 2
 
 DEFAULT = PlaneParams()
 SET_0A = PlaneParams(32768, 4120, 512, -32)
-SET_0B = PlaneParams(4096, -376, 4096, 24)
 SET_0X = PlaneParams(65535, -8388608, 4096, 30000)
 SET_1A = PlaneParams(8192, -2152, 2048, 67)
 SET_1B = PlaneParams(10923, -7485, 1536, 175)
@@ -33,8 +32,11 @@ SHARED_1_NOISE = (400, 350, 900, 200, 180, 600, 80, 70, 300)
 SHARED_1_STRENGTH = (0x30, 0x08, 0x20)
 SHARED_1_PARENT_SCALE = (16384, 20000, 12000, 30000, 8000, 65535)
 
+WIDTH = 1088
+LINE_BEATS = WIDTH // 4
 
-def shared(width=1024, height=32, alternative=False):
+
+def shared(width, height=32, alternative=False):
     if not alternative:
         return SharedParams(width, height)
     return SharedParams(width, height, SHARED_1_NOISE, SHARED_1_STRENGTH, SHARED_1_PARENT_SCALE)
@@ -42,17 +44,13 @@ def shared(width=1024, height=32, alternative=False):
 
 # name, image, seed, width, height, plane set, shared set, first zero beat after an input error
 FRAMES = [
-    ("phantom1_p0_default", PHANTOM, 1, 1024, 32, DEFAULT, False, None),
-    ("blocks3_p0_x0a", BLOCKS, 3, 1024, 32, SET_0A, False, None),
-    ("extreme4_p1_x1b_s1", EXTREME, 4, 1024, 32, SET_1B, True, None),
-    ("phantom5_p0_x0b_s1", PHANTOM, 5, 1024, 32, SET_0B, True, None),
-    ("error_early_last", PHANTOM, 11, 1024, 32, DEFAULT, False, 5 * 256 + 100),
-    ("error_missing_beat", PHANTOM, 12, 1024, 32, SET_1A, False, 20 * 256),
-    ("error_off_cadence", PHANTOM, 13, 1024, 32, DEFAULT, False, 12 * 256 + 17),
-    ("error_user_inside", PHANTOM, 14, 1024, 32, SET_1A, False, 3 * 256 + 64),
-    ("error_no_last_w1088", BLOCKS, 8, 1088, 32, SET_0X, False, 30 * 272 + 271),
     ("workload_0", PHANTOM, 21, 2048, 32, DEFAULT, False, None),
     ("workload_1", PHANTOM, 22, 2048, 32, SET_1A, False, None),
+    ("traffic_0", PHANTOM, 9, WIDTH, 32, SET_1A, False, 40),
+    ("traffic_1", BLOCKS, 3, WIDTH, 32, SET_0A, False, 24 * LINE_BEATS + 100),
+    ("traffic_2", EXTREME, 4, WIDTH, 32, SET_1B, True, 28 * LINE_BEATS + LINE_BEATS - 1),
+    ("traffic_3", PHANTOM, 5, WIDTH, 32, SET_0X, True, 20 * LINE_BEATS + 17),
+    ("traffic_4", BLOCKS, 8, WIDTH, 32, DEFAULT, False, 26 * LINE_BEATS + 64),
 ]
 
 
