@@ -422,9 +422,9 @@ minutes without an answer (runs/ci-4.rst).
 Run times
 ---------
 
-The times below come from run ci-4, a clean clone of 16bfb9e, while a whole
+The times below come from run ci-6, a clean clone of 8babde5, while a whole
 sign-off run shared the machine. The flow used eight threads, and sign-off
-six jobs in each run.
+six jobs in each run (two in the early run).
 
 .. list-table::
    :header-rows: 1
@@ -433,40 +433,40 @@ six jobs in each run.
      - Time
      - Result
    * - Model tests
-     - 4 s
+     - 6 s
      - 90 passed
    * - ``unit``
-     - 60 s
+     - 76 s
      - passed
    * - ``fourstate``
-     - 2 s
+     - 3 s
      - passed, no unknown control output
    * - ``signoff-quick``
-     - 19 min 20 s
+     - 17 min 30 s
      - SIGNOFF PARTIAL, every judged check passed
    * - ``place``
-     - 5 min 49 s
+     - 5 min 35 s
      - placed
    * - ``check-floorplan``, ``outline``
-     - 30 s, 3 s
+     - 25 s, 4 s
      - all checks passed
    * - ``final``
-     - 10 min 43 s
+     - 11 min 13 s
      - routed with no router violation and no net without wire
    * - ``signoff-routed``
-     - 34 min 25 s
+     - 41 min 26 s
      - every judged check passed
    * - ``signoff-early``
-     - 31 min 4 s
+     - 36 min 23 s
      - SIGNOFF PARTIAL, every judged check passed
    * - ``equivalence``
-     - 4 min 20 s
+     - 1 min 58 s
      - both proofs equivalent
 
-The whole run of the landing checks took 51 minutes 37 seconds, when the
-testbench still had seven runs. The three runs that replaced them need 51% of
-their core cycles (run bench-3, under Top-level testbench), which sign-off
-still notes as over its 40 s guidance.
+The whole run of the landing checks took 58 minutes 54 seconds, set by the
+layout lane. Each step has a time limit in ``scripts/ci.sh``; the early run
+has 55 minutes, since in run ci-5, with more runs beside it, it passed the
+former 40.
 
 Early sign-off time
 -------------------
