@@ -152,7 +152,8 @@ Pins
      - south
      - M5
      - 2.16 um apart, ``clk`` at the middle of the south edge in the clock
-       entry
+       entry, 2 um long so that it ends under the entry buffer's input in
+       the first row
    * - ``scan_in[k]``, ``scan_out[k]``, chains 0 to 7
      - south
      - M5
@@ -220,7 +221,13 @@ strap on a 0.032 um M6 strap, so the script places the router's own M5 to M6
 via (``VIA56``, one cut) at every such crossing, 16,896 in all. It then checks
 that no supply shape or via landing on M6 or M7 comes within a spacing of a
 reserved track, and that every cell and macro pin is connected to the M9
-pins. Static IR drop has not been analysed yet.
+pins.
+
+The grid is built untrimmed, so the M5 and M7 straps run over the whole core
+height. The M8 straps start 0.992 um above the core origin, which keeps the
+lowest and highest about 0.2 um inside the core, and every V7 cut of their
+arrays has M7 beyond it on both ends. Static IR drop is judged by sign-off
+(1.18% on VDD and 1.24% on VSS in run whole-4).
 
 Layout rules
 ------------

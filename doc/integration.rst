@@ -45,7 +45,10 @@ Port budgets
      - 4.5 ns of the 10 ns shift period
      - 5.5 ns
 
-Every port is registered next to its pin. The sign-off constraints put a
+Every port is registered next to its pin, and every port but ``clk``,
+``ring_clk`` and ``scan_en`` meets one BUFx4 buffer between the pin and its
+register. The clock ports drive the entry buffers of their trees, and
+``scan_en`` the top of its own buffer tree. The sign-off constraints put a
 BUFx4 driver and a 5 fF load on every port. The timing views are made without
 them, as described below.
 
