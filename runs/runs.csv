@@ -33,3 +33,5 @@ ci-5,landing checks,,,,,,,"clean clone of a4b0f7b beside whole-4 and a testbench
 bench-3,bench,,,,,,,"three runs pass in 68 s of simulation, 229,209 core cycles; coverage 1,987 of 1,989 lines and 745 of 749 branches; mutants 28 of 30 and 16 of 20"
 ci-6,landing checks,,,,,,,"clean clone of 8babde5 beside whole-4: 11 of 11 steps passed in 59 min; signoff-quick 1,050 s with the three-run testbench; routed sign-off 2,486 s"
 whole-4,sign-off,15.4,0.0,8.8,0,0,37168,"whole run of the bad50ad layout (route-2), both modes at SS/TT/FF, --record: SIGNOFF PASS, 28 checks; electrical and drc now pass; power 345 mW, IR 1.18%/1.24%; own clock report still fails on the SRAM lead at FF"
+gatesim-3,gate-level simulation,,,,,,,"three-run testbench on the synthesized and routed netlists of the whole-4 layout: 6 of 6 items pass"
+record-2,sign-off record,,,,,,,"bench and power with --record on the whole-4 layout and the three-run testbench: bench_cycles 107,651, power 343.5 mW"

@@ -1,5 +1,5 @@
 name,figure,value
-azolla_wdn,bench_cycles,101489
+azolla_wdn,bench_cycles,107651
 azolla_wdn,bench_latency_cycles,33888
 azolla_wdn,bench_pixels_per_cycle,2
 azolla_wdn,cell_area_um2,37167.9
@@ -10,7 +10,7 @@ azolla_wdn,exceptions,16
 azolla_wdn,hold_slack_ns,0.008797
 azolla_wdn,max_delays_ns,10.714
 azolla_wdn,period_ns,0.714
-azolla_wdn,power_mw,345.414
+azolla_wdn,power_mw,343.528
 azolla_wdn,setup_slack_ns,0.015361
 azolla_wdn,synth_cells,201934
 azolla_wdn,timed_endpoints,224422

@@ -84,11 +84,27 @@ What the run did not judge
   cycles, as in whole-3.
 * The bench, coverage, mutants and gatesim checks ran the seven-run
   testbench. The three-run testbench passed bench, coverage and mutants in
-  the landing checks of run ci-6; its gate-level runs and its bench and
-  power figures for the record were run after this run (below).
+  the landing checks of run ci-6, and was judged on the same layout after
+  this run, in two runs of its own (below).
 
 The project's own checks on the same layout: floorplan check, rule audit
 (0, 0, 0), scan shift simulation of the routed netlist (16 of 16 chains),
 four-state run and the equivalence proofs (run ci-6) pass. The clock report
 fails on the SRAM clock lead at FF (11.4 ps against its 15 ps floor), which
 stays in ``signoff/pending``. The design is therefore not signed off.
+
+The three-run testbench on the same layout
+------------------------------------------
+
+Two partial runs followed on the tree of 16b1e24, with the layout unchanged:
+
+* ``signoff run ... --only gatesim -j 6 --out build/signoff/gatesim3``: the
+  three runs pass on the synthesized and the routed netlist from every start
+  (``PASS gatesim 6 of 6 items passed, 2023 s``).
+* ``signoff run ... --only bench,power --record -j 6 --out
+  build/signoff/rerecord``: bench 7 of 7 items, power 4 of 4 items, and the
+  renewed figures in ``runs/signoff.csv``. The workload run now starts with
+  both resets, so ``bench_cycles`` rose from 101,489 to 107,651, and the
+  power on its activity is 343.5 mW against 345.4 mW. The bench runs took
+  87 s together there, beside the gate-level run; sign-off notes that as
+  over its 40 s guidance.
