@@ -96,7 +96,7 @@ stays in ``signoff/pending``. The design is therefore not signed off.
 The three-run testbench on the same layout
 ------------------------------------------
 
-Two partial runs followed on the tree of 16b1e24, with the layout unchanged:
+Two partial runs followed with the testbench of 8babde5 and the same layout:
 
 * ``signoff run ... --only gatesim -j 6 --out build/signoff/gatesim3``: the
   three runs pass on the synthesized and the routed netlist from every start
