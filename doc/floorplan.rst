@@ -14,32 +14,41 @@ files and the netlist.
 Outline
 -------
 
-The core area is the synthesized area of cells and macros at 61% utilization.
-The height is the square root of a third of that area, rounded to a whole
-number of 2.16 um steps. A step of 2.16 um holds both the 0.27 um rows and the
-0.048 um M4 pin tracks of the macros in step, because the macros stand a
-whole number of steps from the north and south core edges. The width then takes up the rest of the
-area in whole 0.054 um sites. The die adds a margin of 2.16 um on each side
-for the pins.
+The die is frozen with the RTL at 634.392 × 216.000 um, and the floorplan
+settings give it as those two figures with a margin of 2.16 um on each side
+for the pins. A new netlist therefore cannot move it.
 
-.. list-table:: Outline from the synthesis of run synth-2
+The outline was derived from the synthesized area of cells and macros at 61%
+utilization and an aspect of 3:1. The core height is the square root of a
+third of the core area, rounded to a whole number of 2.16 um steps. A step of
+2.16 um holds both the 0.27 um rows and the 0.048 um M4 pin tracks of the
+macros in step, because the macros stand a whole number of steps from the
+north and south core edges. The width takes up the rest of the area in whole
+0.054 um sites. The floorplan stage stops when the frozen core is off either
+grid.
+
+``make outline`` (``scripts/outline.py``) repeats that derivation for the
+current netlist, reports the netlist's utilization in the frozen core, and
+fails when the floorplan's DEF has another die. It was seen to fail on a copy
+of the DEF whose die was one site wider.
+
+.. list-table:: Outline and the synthesis of the frozen RTL
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Synthesized cells
-     - 213,965 in 32,020.0 um²
+     - 201,934 in 30,795.6 um²
    * - Macros
      - 36 × 16.72 × 84 um = 50,561.3 um²
-   * - Core area at 61%
-     - 135,380 um²
    * - Core
-     - 639.522 × 211.680 um (3.021:1), 784 rows
+     - 630.072 × 211.680 um (2.977:1), 784 rows, 61.00% utilization
    * - Die
-     - 643.842 × 216.000 um
+     - 634.392 × 216.000 um, 137,028.7 um²
 
-The synthesized cell count is about three times the 72,000 cells of the size
-estimate, so the core is larger than the planned 570 by 190 um.
+The synthesized cell count is nearly three times the 72,000 cells of the
+first size estimate (see the specification, section Size), so the core is
+larger than the planned 570 by 190 um.
 
 Macro fields
 ------------
@@ -327,8 +336,8 @@ Checks
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed DEF
 and the flow settings. It fails when any of these is not met:
 
-* starting utilization within 0.5 points of 61% and the outline within 1% of
-  3:1
+* the die at the frozen outline, starting utilization within 0.5 points of
+  61% and the outline within 1% of 3:1
 * every instance placed, no cell within the keep-out of a macro
 * N0 to N23 in order along the north edge and S0 to S11 along the south edge,
   even macros in R0 and odd ones in MY, back to back, the south groups on

@@ -34,16 +34,19 @@ puts $report "macro_area_um2 [format %.1f $macro_area]"
 close $report
 
 # outline
-# The core height is a whole number of 2.16 um steps, which holds both the
-# 0.27 um rows and the 0.048 um M4 pin tracks of the flush macros in step.
 set row_step [um 2.16]
 set site_width [um 0.054]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_h [snap [um [expr {sqrt($core_area / $aspect)}]] $row_step]
-set core_w [snap [expr {$core_area * $dbu * $dbu / $core_h}] $site_width]
 set margin [um $core_margin]
-set die_w [expr {$core_w + 2 * $margin}]
-set die_h [expr {$core_h + 2 * $margin}]
+set die_w [um $die_width]
+set die_h [um $die_height]
+set core_w [expr {$die_w - 2 * $margin}]
+set core_h [expr {$die_h - 2 * $margin}]
+
+# The core height must be a whole number of 2.16 um steps, which holds both
+# the 0.27 um rows and the 0.048 um M4 pin tracks of the flush macros in step.
+if {$core_h % $row_step || $core_w % $site_width} {
+    error "core $core_w x $core_h dbu is off the row step or the site grid"
+}
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f %%" \
     [expr {double($core_w) / $dbu}] [expr {double($core_h) / $dbu}] \
     [expr {double($die_w) / $dbu}] [expr {double($die_h) / $dbu}] \

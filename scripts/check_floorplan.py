@@ -30,6 +30,9 @@ def layer_range(text):
 def check_outline(checks, design, masters, settings, synth):
     margin = settings["core_margin"]
     x0, y0, x1, y1 = design.die
+    checks.expect(x0 == 0 and y0 == 0 and near(x1, settings["die_width"]) and near(y1, settings["die_height"]),
+                  "die %.3f x %.3f um" % (x1 - x0, y1 - y0),
+                  "frozen outline %.3f x %.3f um" % (settings["die_width"], settings["die_height"]))
     width = x1 - x0 - 2 * margin
     height = y1 - y0 - 2 * margin
     used = synth["cell_area_um2"] + synth["macro_area_um2"]

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Outline of the block from the synthesized netlist at the starting utilization.
-
-Sums the LEF area of every cell and macro in the netlist, sizes a core of the
-target utilization and aspect ratio on the row and site grid, and, given a
-DEF, fails unless the DEF's die is that outline.
-"""
 import argparse
 import math
 import re
@@ -67,13 +61,15 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings([args.settings])
-    for key in ("utilization", "aspect", "core_margin", "macro_master"):
+    for key in ("utilization", "aspect", "core_margin", "macro_master", "die_width", "die_height"):
         if key not in settings:
             print("outline: setting %s missing from %s" % (key, args.settings))
             return 2
     utilization = float(settings["utilization"])
     aspect = float(settings["aspect"])
     margin = float(settings["core_margin"])
+    frozen_w = float(settings["die_width"])
+    frozen_h = float(settings["die_height"])
 
     sizes = read_lef_sizes(args.lef)
     counts, unknown = read_instances(args.netlist, sizes)
@@ -89,17 +85,22 @@ def main():
     cell_area = sum(count * sizes[master][0] * sizes[master][1] for master, count in counts.items() if master != macro)
     macro_count = counts.get(macro, 0)
     macro_area = macro_count * sizes[macro][0] * sizes[macro][1] if macro_count else 0.0
+    used = cell_area + macro_area
+    print("cells %d, %.1f um2; macros %d, %.1f um2" % (cell_count, cell_area, macro_count, macro_area))
 
-    core_area = (cell_area + macro_area) / utilization
+    # derivation at the starting utilization and aspect
+    core_area = used / utilization
     core_h = snap(math.sqrt(core_area / aspect), ROW_STEP)
     core_w = snap(core_area / core_h, SITE_WIDTH)
-    die_w = core_w + 2 * margin
-    die_h = core_h + 2 * margin
+    print("derived core %.3f x %.3f um, die %.3f x %.3f um at %.0f %% and %.1f:1" % (
+        core_w, core_h, core_w + 2 * margin, core_h + 2 * margin, 100 * utilization, aspect))
 
-    print("cells %d, %.1f um2; macros %d, %.1f um2" % (cell_count, cell_area, macro_count, macro_area))
-    print("core %.3f x %.3f um, %.1f um2, %.3f:1, utilization %.2f %%" % (
-        core_w, core_h, core_w * core_h, core_w / core_h, 100 * (cell_area + macro_area) / (core_w * core_h)))
-    print("die  %.3f x %.3f um, %.1f um2" % (die_w, die_h, die_w * die_h))
+    # the netlist in the frozen outline
+    frozen_core_w = frozen_w - 2 * margin
+    frozen_core_h = frozen_h - 2 * margin
+    print("frozen die %.3f x %.3f um, %.1f um2; core %.3f x %.3f um" % (
+        frozen_w, frozen_h, frozen_w * frozen_h, frozen_core_w, frozen_core_h))
+    print("utilization in the frozen core %.2f %%" % (100 * used / (frozen_core_w * frozen_core_h)))
 
     if args.def_file:
         die = None
@@ -117,12 +118,12 @@ def main():
             return 2
         def_w = (die[2] - die[0]) / units
         def_h = (die[3] - die[1]) / units
-        if abs(def_w - die_w) > SITE_WIDTH / 2 or abs(def_h - die_h) > 0.001:
-            print("outline: FAIL, the DEF's die is %.3f x %.3f um" % (def_w, def_h))
+        if die[0] != 0 or die[1] != 0 or abs(def_w - frozen_w) > 0.0005 or abs(def_h - frozen_h) > 0.0005:
+            print("outline: FAIL, the DEF's die is %.3f x %.3f um at (%.3f, %.3f)" % (
+                def_w, def_h, die[0] / units, die[1] / units))
             return 1
-        print("outline: the DEF's die matches")
+        print("outline: the DEF's die is the frozen outline")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

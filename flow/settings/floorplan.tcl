@@ -1,7 +1,12 @@
 # outline
+# The die was frozen with the RTL. It came from the synthesized area at a
+# starting utilization of 61% and an aspect of 3:1, which the outline check
+# still derives, so that a new netlist cannot move it.
+set die_width 634.392
+set die_height 216.000
+set core_margin 2.16
 set utilization 0.61
 set aspect 3.0
-set core_margin 2.16
 
 # macro fields
 set macro_master fakeram_256x128
