@@ -18,16 +18,47 @@ VIEWS_STEPS = rm -rf $(VIEWS_DIR)/work && \
     --liberty $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib) \
     --nominal 0.63:100 0.77:0 --clocks clk ring_clk --obstruction-layers M1 M2 M3 M4 M5 M6 M7 --supply-layers M8 M9 \
     | tee $(VIEWS_DIR)/check_views.txt && \
-  $(PYTHON) scripts/views_manifest.py --out $(VIEWS_DIR)/$(TOP).manifest \
-    $(VIEWS_DIR)/$(TOP).lef:abstract:all \
-    $(VIEWS_DIR)/$(TOP).v:netlist:all \
-    $(VIEWS_DIR)/$(TOP)_physical.v:netlist_physical:all \
-    $(VIEWS_DIR)/$(TOP)_func.sdc:constraints_func:all \
-    $(VIEWS_DIR)/$(TOP)_shift.sdc:constraints_shift:all \
-    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib:timing:$(corner) \
-      $(VIEWS_DIR)/$(TOP)_$(corner).spef:parasitics:$(corner))
+  $(PYTHON) scripts/views_manifest.py --out $(VIEWS_DIR)/$(TOP).manifest $(VIEWS_FILES)
 
-.PHONY: views
+# FILE:VIEW:CORNER of each view
+VIEWS_FILES = $(VIEWS_DIR)/$(TOP).lef:abstract:all \
+  $(VIEWS_DIR)/$(TOP).v:netlist:all \
+  $(VIEWS_DIR)/$(TOP)_physical.v:netlist_physical:all \
+  $(VIEWS_DIR)/$(TOP)_func.sdc:constraints_func:all \
+  $(VIEWS_DIR)/$(TOP)_shift.sdc:constraints_shift:all \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib:timing:$(corner) \
+    $(VIEWS_DIR)/$(TOP)_$(corner).spef:parasitics:$(corner))
+
+.PHONY: views handoff
 
 views: final
 	$(call stage,views,$(VIEWS_INPUTS),$(PNR_VERSION) $(FLOW_LIBS) $(FLOW_FAST_LIBS),manifest,VIEWS_STEPS)
+
+# Hand-off to chip integration: each timing model is held against the timing
+# reports of its corner, and one manifest names every file that integration
+# takes, from the build folder.
+HANDOFF_DIR = $(B)/handoff
+# The reports put this load on every output, and the models are read at it.
+PORT_LOAD := 5
+MODEL_TOLERANCE := 3
+
+HANDOFF_FILES = $(B)/final/$(TOP).gds:layout:all \
+  $(VIEWS_FILES) \
+  $(VIEWS_DIR)/check_views.txt:views_check:all \
+  $(AUDIT_DIR)/rule_audit.txt:rule_audit:all \
+  $(REPORTS_DIR)/$(TOP).summary:timing_summary:all \
+  $(foreach mode,$(REPORTS_MODES),$(foreach corner,$(REPORTS_CORNERS),\
+    $(REPORTS_DIR)/$(mode)_$(corner).txt:timing_$(mode):$(corner))) \
+  $(foreach corner,$(VIEWS_CORNERS),$(REPORTS_DIR)/clock_$(corner).txt:clock_tree:$(corner) \
+    $(HANDOFF_DIR)/model_$(corner).txt:model_check:$(corner))
+
+handoff: views reports audit gds
+	@mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/$(TOP).manifest
+	failed=""; \
+	$(foreach corner,$(VIEWS_CORNERS),$(PYTHON) scripts/compare_model.py \
+	  --liberty $(VIEWS_DIR)/$(TOP)_$(corner).lib --corner $(corner) \
+	  --reports $(foreach mode,$(REPORTS_MODES),$(REPORTS_DIR)/$(mode)_$(corner).txt) \
+	  --load $(PORT_LOAD) --tolerance $(MODEL_TOLERANCE) | tee $(HANDOFF_DIR)/model_$(corner).txt || failed="$$failed $(corner)";) \
+	test -z "$$failed" || { echo "handoff: timing models that disagree with the reports:$$failed"; exit 1; }
+	$(PYTHON) scripts/views_manifest.py --root $(B) --out $(HANDOFF_DIR)/$(TOP).manifest $(HANDOFF_FILES)

@@ -159,12 +159,14 @@ def parse_groups(text, path):
             group = (match.group(1), match.group(2).strip().strip('"'), {}, [])
             stack[-1][3].append(group)
             stack.append(group)
+        else:
+            stack[-1][2][match.group(1)] = match.group(2).strip()
     if len(stack) != 1:
         raise ViewError(f"{path}: unbalanced braces")
     return root
 
 
-def read_liberty(path, top):
+def read_library(path, top):
     with open(path) as stream:
         root = parse_groups(stream.read(), path)
     libraries = [group for group in root[3] if group[0] == "library"]
@@ -174,7 +176,17 @@ def read_liberty(path, top):
     cells = [group for group in library[3] if group[0] == "cell" and group[1] == top]
     if len(cells) != 1:
         raise ViewError(f"{path}: no cell {top}")
+    return library, cells[0]
+
+
+def read_liberty(path, top):
+    library, cell = read_library(path, top)
     nominal = (float(library[2].get("nom_voltage", "nan")), float(library[2].get("nom_temperature", "nan")))
+    pins, buses, supplies = cell_pins(path, library, cell)
+    return pins, buses, supplies, nominal
+
+
+def cell_pins(path, library, cell):
     widths = {}
     for group in library[3]:
         if group[0] == "type":
@@ -183,7 +195,7 @@ def read_liberty(path, top):
     pins = {}
     buses = {}
     supplies = set()
-    for group in cells[0][3]:
+    for group in cell[3]:
         kind, name, attributes, children = group
         if kind == "pg_pin":
             supplies.add(name)
@@ -206,7 +218,7 @@ def read_liberty(path, top):
             extra = set(bits) - set(expand(name, msb, lsb))
             if extra:
                 raise ViewError(f"{path}: bus {name} holds bits outside its range: {' '.join(sorted(extra))}")
-    return pins, buses, supplies, nominal
+    return pins, buses, supplies
 
 
 CHECKS = ("setup_", "hold_", "recovery_", "removal_")

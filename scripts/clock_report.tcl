@@ -12,9 +12,13 @@ read_db $::env(CLOCK_REPORT_DB)
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source_hook cts
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
+    read_spef $::env(CLOCK_REPORT_SPEF)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source_hook cts
+    estimate_parasitics -placement
+}
 
 # Latency is the midpoint of the early and late arrival, so that the 5%
 # derates do not count as skew.
