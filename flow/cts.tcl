@@ -426,30 +426,16 @@ global_connect
 detailed_placement
 
 # SRAM clock pins
-# Each SRAM gets its own buffer, fed from the latest net of the ungated core
-# tree within reach that leaves its pin at least a pad step ahead of the aim,
-# and padded up to the aim. A feed that is mostly wire keeps its delay at FF
-# while the register leaves speed up, so at least one pad buffer is wanted.
-# Nets behind a clock gate are never taken.
-set registers {}
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    set cell [get_property $pin instance]
-    if {![get_property $cell is_clock_gate]} {
-        lappend registers $pin
-    }
-}
-set register_mean [mean_arrival $registers]
-puts [format "register clock mean arrival %.1f ps over %d pins" $register_mean [llength $registers]]
-
-# Pad buffers are too weak to take more load.
-set candidates {}
+# Each SRAM gets its own buffer beside its clock pin, hung for now on the
+# nearest net of the ungated core tree below the trunk. Its feed, pads and
+# size are chosen in the repair stage, where both corners are loaded.
+set feeds {}
 set queue [list [lindex $trunk_nets 0]]
 while {[llength $queue]} {
     set queue [lassign $queue net]
     set driver [$net getFirstOutput]
-    set arrival [nominal_arrival [sta_pin $driver]]
-    if {$arrival < $register_mean && ![dict exists $pad_buffers [$driver getInst]]} {
-        lappend candidates [list $net $arrival [center [$driver getInst]]]
+    if {$net ni $upper_nets && ![dict exists $pad_buffers [$driver getInst]]} {
+        lappend feeds [list $net {*}[center [$driver getInst]]]
     }
     foreach load [$net getITerms] {
         set inst [$load getInst]
@@ -458,94 +444,18 @@ while {[llength $queue]} {
         }
     }
 }
-set candidates [lsort -real -index 1 $candidates]
-puts "SRAM clock candidates: [llength $candidates] ungated nets"
-
-# candidates within the reach, earliest first
-proc reachable {x y reach} {
-    set nets {}
-    foreach candidate $::candidates {
-        lassign $candidate net arrival point
-        lassign $point cx cy
-        if {abs($cx - $x) + abs($cy - $y) <= $reach} {
-            lappend nets $candidate
-        }
-    }
-    return $nets
-}
-
-# index of the latest candidate no later than the limit, else the earliest
-proc latest_before {nets limit} {
-    set choice 0
-    set index 0
-    foreach candidate $nets {
-        if {[lindex $candidate 1] <= $limit} {
-            set choice $index
-        }
-        incr index
-    }
-    return $choice
-}
 
 set index 0
-set want [expr {$register_mean - $sram_lead_aim}]
 foreach iterm $sram_pins {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set reach [expr {$sram_reach * $dbu}]
-    while {![llength [set nets [reachable $x $y $reach]]]} {
-        set reach [expr {2 * $reach}]
-    }
-    set first [lindex $nets [latest_before $nets [expr {$want - 2 * $pad_step}]]]
-    set net [add_buffer clock_sram_$index $sram_buffer $x [expr {$y - 2 * $dbu}] [lindex $first 0]]
-    $iterm connect $net
-    set input [[$block findInst clock_sram_$index] findITerm A]
-    set delay [expr {[nominal_arrival [sta_pin $iterm]] - [lindex $first 1]}]
-
-    # The reach doubles while even the earliest net in it is too late.
-    while {1} {
-        set nets [reachable $x $y $reach]
-        if {[llength $nets]} {
-            set choice [latest_before $nets [expr {$want - $delay - $pad_step}]]
-            $input disconnect
-            $input connect [lindex $nets $choice 0]
-            while {[nominal_arrival [sta_pin $iterm]] > $want + $pad_step / 2 && $choice > 0} {
-                incr choice -1
-                $input disconnect
-                $input connect [lindex $nets $choice 0]
-            }
-            if {[nominal_arrival [sta_pin $iterm]] <= $want + $pad_step / 2} {
-                break
-            }
-        }
-        if {$reach > [$core dx] + [$core dy]} {
-            break
-        }
-        set reach [expr {2 * $reach}]
-    }
-    set gap [expr {$want - [nominal_arrival [sta_pin $iterm]]}]
-    set count [pad $input [expr {[nominal_arrival [sta_pin $input]] + $gap}]]
-    size_closest [$block findInst clock_sram_$index] $sram_sizes [sta_pin $iterm] $want
-    puts [format "SRAM %s: from %s, %d buffers, lead %.1f ps" [[$iterm getInst] getName] [[lindex $nets $choice 0] getName] \
-        $count [expr {$register_mean - [nominal_arrival [sta_pin $iterm]]}]]
+    set nearest [lindex [lsort -integer -index 1 [lmap feed $feeds {
+        lassign $feed net fx fy
+        list $net [expr {abs($fx - $x) + abs($fy - $y)}]
+    }]] 0 0]
+    $iterm connect [add_buffer clock_sram_$index $sram_buffer $x [expr {$y - 2 * $dbu}] $nearest]
     incr index
-}
-
-# The SRAM buffers load the tree nets they hang on, which moves the register
-# mean. The leads are trimmed once more against the new mean, with a pad
-# buffer from a third of a step on, because sizing can make it that short.
-set register_mean [mean_arrival $registers]
-set want [expr {$register_mean - $sram_lead_aim}]
-puts [format "register clock mean arrival %.1f ps with the SRAMs" $register_mean]
-foreach iterm $sram_pins {
-    set buffer [[$iterm getNet] getFirstOutput]
-    set input [[$buffer getInst] findITerm A]
-    set gap [expr {$want - [nominal_arrival [sta_pin $iterm]]}]
-    set count [pad $input [expr {[nominal_arrival [sta_pin $input]] + $gap}] 0.33]
-    size_closest [$buffer getInst] $sram_sizes [sta_pin $iterm] $want
-    puts [format "SRAM %s: %d more buffers, lead %.1f ps" [[$iterm getInst] getName] \
-        $count [expr {$register_mean - [nominal_arrival [sta_pin $iterm]]}]]
 }
 global_connect
 detailed_placement

@@ -34,6 +34,7 @@ source flow/padding.tcl
 source_hook cts
 
 estimate_parasitics -placement
+source flow/sram_clock.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -9,7 +9,7 @@ cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(PNR_VERSION) $(LAYOUT_DONT_USE),odb,CTS_STEPS)
 
 CTS_REPAIR_INPUTS = $(B)/cts/$(TOP).odb constraints/flow.sdc constraints/common.sdc flow/padding.tcl \
-  flow/cts_repair.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
+  flow/cts_repair.tcl flow/sram_clock.tcl flow/settings/floorplan.tcl flow/settings/cts.tcl flow/settings/cts_repair.tcl \
   $(wildcard $(PNR_HOOKS)/cts*.tcl)
 CTS_REPAIR_STEPS = $(PNR_RUN) flow/cts_repair.tcl 2>&1 | tee $(B)/cts_repair/cts_repair.log
 

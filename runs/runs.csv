@@ -35,3 +35,4 @@ ci-6,landing checks,,,,,,,"clean clone of 8babde5 beside whole-4: 11 of 11 steps
 whole-4,sign-off,15.4,0.0,8.8,0,0,37168,"whole run of the bad50ad layout (route-2), both modes at SS/TT/FF, --record: SIGNOFF PASS, 28 checks; electrical and drc now pass; power 345 mW, IR 1.18%/1.24%; own clock report still fails on the SRAM lead at FF"
 gatesim-3,gate-level simulation,,,,,,,"three-run testbench on the synthesized and routed netlists of the whole-4 layout: 6 of 6 items pass"
 record-2,sign-off record,,,,,,,"bench and power with --record on the whole-4 layout and the three-run testbench: bench_cycles 107,651, power 343.5 mW"
+route-3,detailed route,17.9,0.0,9.6,0,0,88026,"SRAM feeds chosen at both corners in the repair stage; M5 route reserve 0.05; SRAM lead 19.7-44.2 ps SS, 18.2-26.2 ps FF extracted; skew 40.4/38.3 ps; own timing reports, not sign-off"

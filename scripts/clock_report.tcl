@@ -16,6 +16,7 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
     read_spef $::env(CLOCK_REPORT_SPEF)
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
     source_hook cts
     estimate_parasitics -placement
 }

@@ -18,20 +18,13 @@ set pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASA
 
 # SRAM clock pins
 # The SRAMs are clocked ahead of the register leaves to cover their 50 ps
-# hold. Each takes its clock through its own buffer from the ungated tree,
-# padded and sized to the lead.
+# hold. Each takes its clock through its own buffer, whose feed, pads and size
+# the repair stage chooses to keep the lead inside the window at SS and FF.
 set sram_lead 30
-# The lead at FF is about 0.6 of that at SS, so the SS aim sits a little
-# above the middle of the window.
-set sram_lead_aim 34
+set sram_lead_tolerance 15
 set sram_buffer BUFx8_ASAP7_75t_L
-set sram_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# A short feed keeps the SRAM path mostly cells, which speed up at FF like
-# the register leaves do.
-set sram_reach 70
 
 # clock report
 set skew_target 60
-set sram_lead_tolerance 15
 set clock_slew_limit 60
 set worst_leaves 5
