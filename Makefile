@@ -156,12 +156,13 @@ UNIT_BUILD := $(B)/unit
 include tools/simulation.mk
 include tests/unit/ring/ring.mk
 include tests/unit/stabilizer/stabilizer.mk
+include tests/unit/arbiter/arbiter.mk
 
 .PHONY: unit unit-full unit-lifting unit-shrink unit-store unit-store-full
 
-unit: unit-lifting unit-shrink unit-store unit-ring unit-stabilizer
+unit: unit-lifting unit-shrink unit-store unit-ring unit-stabilizer unit-arbiter
 
-unit-full: unit-lifting unit-shrink unit-store-full unit-ring unit-stabilizer
+unit-full: unit-lifting unit-shrink unit-store-full unit-ring unit-stabilizer unit-arbiter
 
 unit-lifting:
 	tests/unit/lifting/run.sh $(UNIT_BUILD)/lifting
@@ -170,8 +171,9 @@ unit-shrink:
 	tests/unit/shrink/run.sh $(UNIT_BUILD)/shrink
 
 # Levels 1 and 3 cover the narrowest and the widest ring layout, and the
-# overwrite case must stop on the live-row assertion. Every width and seed of
-# the three levels runs in unit-full.
+# overwrite case must stop on the live-row assertion. At W = 2048 every row
+# fills its ring position, so the trailing reads of level 1 see a write past a
+# row's end. Every width and seed of the three levels runs in unit-full.
 STORE_BUILD := $(UNIT_BUILD)/store
 
 unit-store:
@@ -182,6 +184,9 @@ unit-store:
 	$(call SIM_TEST,tb_detail_store,tests/unit/store/files.f,$(call SIM_PARAMETER,LEVEL=3) +width=2048 +seed=1 +rounds=24) \
 	  > $(STORE_BUILD)/level3.log 2>&1 || { tail -20 $(STORE_BUILD)/level3.log; exit 1; }
 	grep "PASS store level 3" $(STORE_BUILD)/level3.log
+	$(call SIM_TEST,tb_detail_store,tests/unit/store/files.f,$(call SIM_PARAMETER,LEVEL=1) +width=2048 +seed=1 +rounds=20 +trail) \
+	  > $(STORE_BUILD)/trail.log 2>&1 || { tail -20 $(STORE_BUILD)/trail.log; exit 1; }
+	grep "PASS store level 1" $(STORE_BUILD)/trail.log
 	! $(call SIM_TEST,tb_detail_store,tests/unit/store/files.f,$(call SIM_PARAMETER,LEVEL=1) +overwrite +rounds=8) \
 	  > $(STORE_BUILD)/overwrite.log 2>&1
 	grep -m1 "read asks for" $(STORE_BUILD)/overwrite.log

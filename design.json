@@ -79,7 +79,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 68,
+    "seconds": 98,
     "plusargs": [
       "+test=workload +verilator+rand+reset+2 +verilator+seed+14",
       "+test=traffic +ring_period_ns=2.3 +verilator+rand+reset+2 +verilator+seed+12",

@@ -134,15 +134,17 @@ the RTL are switched on once both resets have acted.
      - Covers
    * - ``workload``
      - 10 ns, random (seed 14)
-     - Two of 2048 x 32, planes 0 and 1, back to back, after both resets
+     - Two of 2048 x 32, planes 0 and 1, back to back, after both resets,
+       then one of 1024 x 32 with an input error
      - Both resets together while a frame enters, in both release orders,
        and the sets that the next frames use (DR-8). Throughput and latency
        figures and the same latency on every frame. A start of a new size on
        the grid behind the frames is dropped, and one after the block has
-       emptied is taken (DR-6).
+       emptied is taken (DR-6), at the smallest width.
    * - ``traffic``
      - 2.3 ns, random (seed 12)
-     - Five of 1088 x 32, planes 0 and 1 in turn, each with an input error
+     - Five of 1088 x 32, planes 0 and 1 in turn, each with an input error,
+       and one more cut short by a core reset
      - Frames of both planes with edges and flat regions (DR-2), every
        input error (DR-4), a ring reset in mid-packet (DR-7), each reset
        alone in mid-traffic and the frames after it (DR-8), writes and
@@ -178,8 +180,13 @@ the later release has landed.
 Plane 1 then gets set 1A again and the size 2048 x 32 is committed. The first
 workload frame, of plane 0, must run on the defaults that the ring reset
 brought back, not on set 0A. While the second frame runs the width is changed
-to 1088. A start of that size on the grid behind the frames is dropped, and
-one after the block has emptied is taken and cut short after eight beats.
+to 1024. A start of that size on the grid behind the frames is dropped.
+
+Once the block has emptied, a phantom frame of 1024 x 32 on plane 0 is taken
+and compared whole, at the latency of its own width. Its input stops at beat
+8 of line 24, so it also counts as an input error, and that beat and every
+later pixel are taken as 0. The counters are read while it runs and again
+after its last beat has left.
 
 Traffic run
 ~~~~~~~~~~~
@@ -217,13 +224,22 @@ is 1056. Sets 0A and 1A and the size 1088 x 32 are committed, and frames 0 to
      - defaults after the ring reset
      - TUSER on beat 64 of line 26
 
-A frame of plane 0 enters on the grid behind frame 0, and set 0X is written
-to the plane 0 staging registers without a commit. The counters are read
-once that frame has started. The core is reset 1,100 cycles into the output
-of frame 0, with a frame start in its first cycle after the reset. Only the
-first two output lines of frame 0 are compared, which is enough to show
-where its zeros begin. Frame 1 then starts into the empty block and must run
-on the committed set 0A.
+A frame of plane 0 (``traffic_cut``) enters on the grid behind frame 0, and
+set 0X is written to the plane 0 staging registers without a commit. The
+counters are read once that frame has started. A frame of plane 1 follows on
+the grid. The core is reset 1,100 cycles into the output of ``traffic_cut``,
+while the plane 1 frame enters, with a frame start in its first cycle after
+the reset. ``traffic_cut`` must run on set 0A and is compared up to the
+reset, which is its first two lines and a few beats of the third. Frame 1
+then starts into the empty block and must also run on the committed set 0A.
+
+Frame 0 is compared whole. The interface specification (Errors inside a
+frame) defines every output pixel of a frame with an input error. The missing
+beat and every later pixel are taken as 0 at the normal cadence, and the
+frame leaves with H lines on time, so its expected output is the reference
+model's frame for the image with beats 40 and later set to 0. No part of it
+is left undefined. The same rule gives the expected output of every other
+frame with an input error in both runs.
 
 Frames 1 to 3 follow each other on the slot grid. The plane 0 and shared
 commits land while frame 1 runs. The second commit of plane 1 arrives just
@@ -239,11 +255,12 @@ Frame sizes and run time
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The workload uses W = 2048 and H = 32, the smallest height that the interface
-allows. The traffic run uses 1088 x 32, which keeps a width other than a
-power of two in the compared frames at 6% more cycles than 1024. A frame of
-1088 x 32 takes 17,408 cycles and its first beat leaves 18,048 cycles after
-its start. The workload needs 99,424 cycles from its first input beat to its
-last output beat.
+allows, and ends on one frame of the smallest width, 1024. The traffic run
+uses 1088 x 32, which keeps a width other than a power of two in the compared
+frames at 6% more cycles than 1024. A frame of 1088 x 32 takes 17,408 cycles
+and its first beat leaves 18,048 cycles after its start. The two 2048-wide
+frames need 99,424 cycles from their first input beat to their last output
+beat.
 
 The simulator takes about the same time for every core cycle, busy or idle,
 because nearly all of it goes to evaluating the RTL on each rising clock
@@ -257,6 +274,13 @@ the workload run. The core reset in mid-traffic comes before frames 1 to 4
 instead of after them, which adds about one latency, 18,100 cycles, to the
 traffic run.
 
+The frame that the workload takes after the block has emptied must wait for
+an empty block anyway, so it is made 1024 wide and is the one frame of the
+smallest width, which adds one such frame, 33,376 cycles, to the workload
+run. Frame 0 of the traffic run is compared whole because the core reset
+cuts the frame behind it, which adds one frame time, 17,408 cycles, to the
+traffic run.
+
 .. list-table:: Run times
    :header-rows: 1
 
@@ -264,81 +288,221 @@ traffic run.
      - Core cycles
      - Time
    * - workload
-     - 107,651
-     - 30.1 s
+     - 141,041
+     - 45.5 s
    * - traffic
-     - 116,003
-     - 35.9 s
+     - 133,414
+     - 51.0 s
    * - ring
      - 5,555
-     - 1.8 s
-   * - All three (run bench-3)
+     - 1.7 s
+   * - All three (run bench-4)
+     - 280,010
+     - 98.2 s
+   * - The same three runs without the 1024-wide frame and with two lines of
+       frame 0 (run bench-3)
      - 229,209
      - 67.8 s
-   * - The shortened testbench before this change, four runs
-     - 211,736
-     - 68.3 s
    * - The seven runs before (run whole-3)
      - 453,267
      - about 130 s
 
-Run bench-3 used sign-off's bench build with two jobs on a machine that other
-runs shared, where the simulator managed 2.2 to 2.6 µs of simulated time a
-second. The time depends on that load. In two more rounds from the same
-builds, with each run of the shortened testbench beside its counterpart, the
-three runs took 71.3 s and 75.7 s against 62.9 s and 72.6 s, 8% more on
-average, as the core cycles predict. The workload run also gives the
-activity for sign-off's power check, which now includes the resets at its
-start.
+The times are the simulator's processor time in sign-off's bench build. Run
+bench-4 ran the bench and coverage checks side by side with three jobs on a
+machine that other runs shared (load average about 10), where the simulator
+managed 1.9 to 2.4 µs of simulated time a second against 2.2 to 2.6 µs in run
+bench-3. The time depends on that load. At the speed of run bench-3 the core
+cycles of run bench-4 would take about 83 s. Either way the testbench is over
+the 40 s guidance, and gate-level simulation and mutants take longer in
+proportion. The workload run also gives the activity for sign-off's power
+check, which includes the resets at its start and the 1024-wide frame at its
+end.
 
 The three runs reach 1,987 of 1,989 lines and 745 of 749 branches of the RTL
-(99.9% and 99.5%, run bench-3), and leave the same points uncovered as the
-shortened testbench before this change and the seven runs before it.
+(99.9% and 99.5%, run bench-4), and leave the same points uncovered as run
+bench-3 and the seven runs before it.
 
-Against the seven runs that the testbench had before, three checks are
-weaker. The frame that the workload run takes after the block has emptied is
-counted and not compared, because comparing it would add a frame of its own,
-35,456 cycles or about 11 s. Frame 0 of the traffic run, the one with the
-missing beat, is compared for its first two output lines only. No frame of
-the smallest width, 1024, is compared at the top level.
+Every frame that the testbench takes is compared beat by beat with the
+reference model, in data, TUSER, TLAST, TID and timing, except where a core
+reset drops it. ``traffic_cut`` is compared up to that reset. The frames that
+a core reset drops while they enter never reach the output, and the checker
+fails on any output beat with no frame due.
 
 Mutants
 -------
 
-With the level-one state ports written as bit selects (the mutant flow's
-netlist evaluated a variable-base part-select wrongly in Verilator 5.046),
-sign-off caught 28 of 30 mutants drawn over all modules, with one more proved
-equivalent, and 16 of 20 in control logic, against bars of 26 and 14 (run
-bench-3). The seven runs before caught 27 and 16. The one that the shorter
-testbench adds is a macro grant bit of the level-one detail store
-(``wdn_detail_store`` line 653), which the traffic run catches at W = 1088.
-The survivors are weaknesses of the bench and stay listed here until a run
-catches them:
+Sign-off's mutant check runs only the top-level testbench. With the level-one
+state ports written as bit selects (the mutant flow's netlist evaluated a
+variable-base part-select wrongly in Verilator 5.046), it caught 28 of 30
+mutants drawn over all modules, with one more proved equivalent, and 16 of 20
+in control logic, against bars of 26 and 14 (run bench-3). The seven runs
+before caught 27 and 16. The one that the shorter testbench adds is a macro
+grant bit of the level-one detail store (``wdn_detail_store`` line 653), which
+the traffic run catches at W = 1088. Runs mutants-1 and mutants-2, before and
+after the unit cases below were added, and run mutants-3 with the restored
+comparisons of run bench-4, drew the same 30 and 20 mutants with the same
+verdicts and the same six survivors.
 
-.. list-table::
+Each survivor of the draw now fails a unit case. The mutant was written by
+hand into a copy of the RTL outside the repository, and the unit case was run
+on that copy and on the unchanged RTL, which passed (run mutants-1). The unit
+testbenches are not part of sign-off's check, so its count stays as it was.
+
+.. list-table:: Survivors of sign-off's draw
    :header-rows: 1
+   :widths: 22 28 28 22
 
    * - Mutant
-     - Why no run sees it
-   * - ``wdn_lift_inv`` line 204, bit 7 of the level-three step number
-     - Level-three steps reach 128 only in frames of over 1,024 rows.
-   * - ``wdn_multiply_tree`` line 36, bit 22 of a destabilizer partial product
-     - Needs large products that the bench's pixel ranges do not reach.
-   * - ``wdn_lift_fwd`` line 205, ``in_start`` stuck at 1 in level three
-     - Restarting the row register each beat gives the same data in the
-       bench's frames.
-   * - ``wdn_store_arbiter`` line 79, write request stuck at 1
-     - The fast-priority register only changes the order of requests that
-       never meet in the bench.
-   * - ``wdn_lift_fwd`` line 350, bit 1 of the mirror frame tag
-     - The traffic run uses tags 2 and 3, and the mutant still survives.
-       Why the mirrored step of those frames is unaffected has not been
-       found.
-   * - ``wdn_store_write_port`` line 215, ``!pending_free`` stuck at 1
-     - The pending word is always free when the last push comes in the
-       bench's timing.
+     - Change
+     - Unit case that fails on it
+     - Outputs of the block
+   * - ``wdn_lift_inv`` line 204, level three
+     - Bit 7 of ``next_upper_step_q`` inverted in every slot in which frame
+       tag 3 has a step
+     - ``unit-lifting``, fourth frame: a read of row 262 of frame 2 from the
+       level-three state row store
+     - Unchanged
+   * - ``wdn_multiply_tree`` line 36, lane 1 of the destabilizer's gain
+       product, row 6
+     - Bit 22 of ``digit[0] ? a : '0`` stuck at 0
+     - ``unit-stabilizer``, wide-gain batches: 12 mismatches in lane 1
+     - Changed where C has bit 22 set
+   * - ``wdn_lift_fwd`` line 205, level three
+     - ``row_q`` loaded in every cycle, not only with ``in_start``
+     - ``unit-lifting``, frame and row inverted between starts: a read of
+       row 2046 of frame 0 from the level-three lifting rows
+     - Unchanged
+   * - ``wdn_store_arbiter`` line 79, level-one store, macro 8
+     - ``|write_request`` stuck at 1, so the read classes keep a fixed
+       priority from port 0 and the write pointer returns to port 0 in every
+       cycle without a write
+     - ``unit-arbiter``, six ports: 2,379 of 20,003 grants differ from the
+       model
+     - Not shown either way
+   * - ``wdn_lift_fwd`` line 350, level one
+     - The mirrored step of frame tag 2 labelled as frame 0
+     - ``unit-lifting``, also before this change: a read of row 14 of frame
+       0 from the level-two lifting rows
+     - Unchanged
+   * - ``wdn_store_write_port`` line 215, level-one store, shrunk LH writer
+     - ``!pending_free`` stuck at 1, so a row's last word is written a second
+       time at the next address
+     - ``unit-store``, trailing reads: 132 mismatches on the shrunk LH reads
+     - Unchanged
 
-The reasons are read from the mutated lines and not proved.
+The lifting cases stop on the row check of the line stores, an assertion of
+the RTL. With that check taken out of the copy, the testbench's own store
+model still failed all three, on a read of a row that was never written or on
+a raw row written under the wrong frame.
+
+Four of the survivors cannot change an output of the block. The argument for
+each is read from the RTL, and only the ring base below was proved by a tool.
+The lifting and store mutants still matter, because each breaks the contract
+of a port that a later change to a store could start to depend on.
+
+Level-three step number
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutated multiplexer is that of frame tag 3, the last in the loop over
+frames. Whenever tag 3 has a step, the upper step of that slot is off by 128,
+so it names detail rows 128 rows away and state and LL2 rows 256 rows away.
+That is every step of a tag-3 frame, and the last step of a frame whose slot
+it shares with step 0 of a tag-3 frame. The rows go to stores that use only
+their parity. The level-three shrunk rings hold two rows, so a read position
+is the row's parity plus the frame's base, and the line stores of the state
+rows and the rebuilt LL2 rows address by bit 0 alone. The full row number reaches only the row checks, which are assertions
+and are not part of the mutant flow's netlist. The lifting testbench had
+three frames, tags 0 to 2, so it never ran a tag-3 frame. It now runs four.
+
+Destabilizer partial product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Row 6 of the lane-1 gain product is C times bits 13:12 of z², so the mutant
+drops 2^34 from the product when C has bit 22 set and z² has bit 12 set. The
+output then falls by 2^18, which shows only where ((C·z²) >> 16) + D lies in
+range. The random registers of the stabilizer testbench clamp such products
+to 0 or 65535 in nearly every case, and with the earlier vectors the mutant
+passed. Five batches now pair 20 gains, from 0x000055 to 0xFFFFFF, each with
+D = 32768 − ((C·z0²) >> 16) for a chosen z0, and drive the z values near z0
+whose results lie in range or just past it, each through both lanes. The
+batch with C = 0x400000 and z0 = 64 fails the mutant. A count in Python over
+the 1,152 single-bit faults of the digit rows of the 24 by 24 product, stuck at
+0 or at 1, found that the new vectors catch every fault that moves the product
+by 2^16 or more, except nine faults stuck at 0 in the upper digit of row 0.
+That digit is bit 1 of z², which no square sets (run mutants-1).
+
+No top-level run uses a gain with bit 22 set and an offset that keeps the
+product in range. A flat frame of x = 4,100 on a plane with A = 256, B = 0,
+C = 0x400000 and D = −261,144 rebuilds z = 64 in every pixel and gives 1,000,
+where the mutant gives 0 in every odd column.
+
+Forward row register
+~~~~~~~~~~~~~~~~~~~~
+
+Level two writes ``ll_frame`` and ``ll_row`` under the same enable as the next
+value of ``ll_start``, so the row at level three's input changes only in a
+cycle in which ``in_start`` is 1. The mutant's register then holds the value
+of the cycle before, which is the value of the last start. The register is
+read only with a valid pair. After a reset no pair reaches level three before
+a start, because every step run of level two begins with its first beat. The
+row stage's first pair after a reset is column 0, and the assertions
+``a_phantom_alone`` and ``a_phantom_lockstep`` keep the mirrored step apart
+from row steps. A row that level two loads at the first edge of a reset is
+replaced at the next start, before it is read.
+
+The unit case breaks that condition on purpose. The lifting testbench inverts
+the frame and row of both LL streams in every cycle without a start, which the
+unchanged RTL ignores and the mutant takes in. An equivalence check of levels
+two and three together, the synthesized mutant against the unchanged RTL with
+every input free, found the row outputs different (run mutants-1). That check
+compares the row outputs in every cycle, valid or not, and lets level two take
+any input, so it could not decide the claim.
+
+Macro arbiter
+~~~~~~~~~~~~~
+
+The specification asks for round robin within each class. The mutant leaves
+the read pointers at port 0 and sets the write pointer back to port 0 in every
+cycle without a write. The arbiter testbench compares every grant with a model
+of the rule, for the six ports of the mutant's macro (two writes and four
+reads at one coefficient a cycle) and for seven ports with all three classes,
+over 20,000 cycles of random and held requests each. Whether the changed order
+can delay a read past its buffer in the block has not been shown, so the
+mutant stays a weakness of the top-level testbench.
+
+Write port after the last push
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the mutant, a row whose last push finds the pending word free is closed
+twice, and a copy of its last word is written at the next address. The copy
+lands in the row's own unused words unless the row fills its ring position,
+which happens only at W = 2048. There a shrunk LH row has 1,024 coefficients,
+93 full words and one word of a single coefficient, and the shrinkage unit
+pushes in every cycle. The last push then comes one cycle after the word
+before it was completed, and a pending word is never granted that soon, so
+the pending word is not free and the mutant changes nothing.
+
+In the trailing rounds of the store testbench, the last push of each write
+comes eight cycles late, and every read port reads its ring's oldest live row
+once the round's writes have ended. That row sits in the position after the
+one just written, so the copy overwrites its first word.
+
+Mirror frame tag
+~~~~~~~~~~~~~~~~
+
+The mutated constant is that of frame tag 2, so the mirrored last step of a
+tag-2 frame at level one carries tag 0. The step itself is unaffected,
+because its row reads were started at the last odd row with that row's own
+tag, and its data never uses the mirror tag. The tag only labels the step's
+outputs. It selects the ring base of the level-one raw rings for the step's
+detail row and, through the LL stream, that of the level-two raw ring for one
+d[n−1] read, and it reaches the level-two line store, which uses frame tags
+only in its row check. Both raw rings hold four rows, and H is a multiple of
+16, so H/2 and H/4 are multiples of four and every frame's base is 0. A
+formal run (SymbiYosys, k-induction to depth 24) proved that base for both
+rings from any height that is a multiple of 16, and failed at step 15 when the
+height was only a multiple of 4 (run mutants-1). The traffic run's tag-2
+frames therefore give the same output with and without the mutant.
 
 Unit testbenches
 ----------------
@@ -353,27 +517,39 @@ Each testbench has its own folder under ``build/unit/``.
      - Cases in ``unit``
    * - ``unit-lifting``
      - ``tests/unit/lifting``
-     - Three frames of 1024 x 32 through the forward and inverse transform.
+     - Four frames of 1024 x 32, one for each frame tag, through the forward
+       and inverse transform, with the frame and row of each LL stream
+       inverted between starts.
    * - ``unit-shrink``
      - ``tests/unit/shrink``
      - The shared core (three register sets, 16 bits) and a level-one core
        (one set, 14 bits).
    * - ``unit-store``
      - ``tests/unit/store``
-     - Levels 1 and 3 at width 2048 with seed 1, and the overwrite case.
+     - Levels 1 and 3 at width 2048 with seed 1, the trailing reads of level
+       1 at width 2048, and the overwrite case.
    * - ``unit-ring``
      - ``tests/unit/ring``
      - All registers in four states, then again from a random start of the
        ring, the configuration crossing and the synchronizers.
    * - ``unit-stabilizer``
      - ``tests/unit/stabilizer``
-     - The forward and inverse transforms against the model's vectors.
+     - The forward and inverse transforms against the model's vectors, with
+       five batches of wide gains whose offsets keep the product in range.
+   * - ``unit-arbiter``
+     - ``tests/unit/arbiter``
+     - Every grant of a macro arbiter against a model of the priority and
+       round-robin rule, for six and for seven ports.
 
 Levels 1 and 3 of the detail store cover its narrowest and widest ring
 layouts. The overwrite case reads a row after its ring position was taken by
 a newer row, and it passes only when the store's live-row assertion stops the
-run. ``make unit-full`` runs the whole store set instead: levels 1, 2 and 3
-at widths 1024 and 2048 with seeds 1 to 3, built in Verilator, which takes
+run. A trailing round (``+trail``) delays the last push of each write by eight
+cycles and reads each ring's oldest live row once the round's writes have
+ended. At W = 2048 every row fills its ring position, so a write that runs
+past its row's end shows in the row read. ``make unit-full`` runs the whole
+store set instead: levels 1, 2 and 3 at widths 1024 and 2048 with seeds 1 to
+3, and the trailing reads of each level, built in Verilator, which takes
 about 15 minutes because each level is a separate large model.
 
 Four-state run

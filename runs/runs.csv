@@ -36,3 +36,7 @@ whole-4,sign-off,15.4,0.0,8.8,0,0,37168,"whole run of the bad50ad layout (route-
 gatesim-3,gate-level simulation,,,,,,,"three-run testbench on the synthesized and routed netlists of the whole-4 layout: 6 of 6 items pass"
 record-2,sign-off record,,,,,,,"bench and power with --record on the whole-4 layout and the three-run testbench: bench_cycles 107,651, power 343.5 mW"
 route-3,detailed route,17.9,0.0,9.6,0,0,88026,"SRAM feeds chosen at both corners in the repair stage; M5 route reserve 0.05; SRAM lead 19.7-44.2 ps SS, 18.2-26.2 ps FF extracted; skew 40.4/38.3 ps; own timing reports, not sign-off"
+bench-4,bench,,,,,,,"three runs pass in 98 s of simulation (shared machine), 280,010 core cycles: the workload's frame after the block empties (1024 x 32) and all of traffic frame 0 compared again; coverage 1,987 of 1,989 lines and 745 of 749 branches"
+mutants-1,mutants,,,,,,,"sign-off's draw before the unit cases: 28 of 30 and 16 of 20; six survivors, each then failed by a unit case on a hand-made copy of the RTL"
+mutants-2,mutants,,,,,,,"same draw after the unit cases: 28 of 30 and 16 of 20, the same six survivors (sign-off runs the top-level testbench only)"
+mutants-3,mutants,,,,,,,"same draw with the testbench of bench-4: 28 of 30 and 16 of 20, the same six survivors"

@@ -5,6 +5,7 @@ module azolla_wdn_tb;
   localparam int WORKLOAD_HEIGHT = 32;
   localparam int WORKLOAD_FRAMES = 2;
   localparam int WIDTH = 1088;
+  localparam int SMALLEST_WIDTH = 1024;
   localparam int HEIGHT = 32;
   localparam int SLOT = WIDTH / 2;
   localparam int LINE_BEATS = WIDTH / 4;
@@ -380,6 +381,7 @@ module azolla_wdn_tb;
     real rate;
     real lowest_rate = 1.0e9;
     logic [31:0] start_errors;
+    int cut_beat = 24 * SMALLEST_WIDTH / 4 + 8;
     power_up_minimum();
     reset_both();
     ring.write_plane(1, SET_1A);
@@ -399,14 +401,14 @@ module azolla_wdn_tb;
       end
       begin
         wait_until(start + frame_cycles + 200);
-        ring.write(ADDR_FRAME_WIDTH, WIDTH);
+        ring.write(ADDR_FRAME_WIDTH, SMALLEST_WIDTH);
         ring.commit(COMMIT_SHARED);
         settle();
       end
     join
 
     // on the grid behind the last frame, but of the new size
-    drive_frame(make_frame(0, IMAGE_BLOCKS, 30, ""), start + WORKLOAD_FRAMES * frame_cycles,
+    drive_frame(make_frame(0, IMAGE_BLOCKS, 30, "", SMALLEST_WIDTH), start + WORKLOAD_FRAMES * frame_cycles,
                 start + WORKLOAD_FRAMES * frame_cycles + 16);
     drive_idle();
     drain();
@@ -426,16 +428,24 @@ module azolla_wdn_tb;
       $display("FIGURE latency_cycles %0d", stream.latencies[0]);
     end
 
-    // taken once the block is empty, and cut short after eight beats
-    drive_frame(make_frame(0, IMAGE_BLOCKS, 31, ""), cycle + 10, cycle + 26);
+    // taken once the block is empty and compared whole, with its input stopped at beat 8 of line 24
+    start = cycle + 10;
+    drive_frame(make_frame(0, IMAGE_PHANTOM, 31, "workload_2", SMALLEST_WIDTH, WORKLOAD_HEIGHT), start,
+                start + 2 * cut_beat);
     drive_idle();
     check_counters((WORKLOAD_FRAMES + 1) / 2 + 1, WORKLOAD_FRAMES / 2, (WORKLOAD_FRAMES + 1) / 2,
+                   WORKLOAD_FRAMES / 2, 16'(start_errors + 1), 1, FLAG_START | FLAG_INPUT);
+    drain();
+    if (stream.frames_done != WORKLOAD_FRAMES + 1)
+      fail($sformatf("workload: %0d frames came out, expected %0d", stream.frames_done, WORKLOAD_FRAMES + 1));
+    check_counters((WORKLOAD_FRAMES + 1) / 2 + 1, WORKLOAD_FRAMES / 2, (WORKLOAD_FRAMES + 1) / 2 + 1,
                    WORKLOAD_FRAMES / 2, 16'(start_errors + 1), 1, FLAG_START | FLAG_INPUT);
   endtask
 
   // Frames of both planes back to back at the small size, each with an input error, with
-  // commits, a ring reset and a core reset around them. Frame 0 is cut by the core reset once
-  // two of its output lines have been compared, and frames 1 to 4 follow that reset.
+  // commits, a ring reset and a core reset around them. Frame 0 is compared whole, the frame
+  // behind it is cut by the core reset once two of its output lines have been compared, and
+  // frames 1 to 4 follow that reset.
   task automatic test_traffic();
     frame_t frames [5];
     longint start;
@@ -496,14 +506,16 @@ module azolla_wdn_tb;
     frames[3] = with_fault(make_frame(0, IMAGE_PHANTOM, 5, "traffic_3"), FAULT_OFF_CADENCE, 20, 17);
     frames[4] = with_fault(make_frame(1, IMAGE_BLOCKS, 8, "traffic_4"), FAULT_USER_INSIDE, 26, 64);
 
-    // Frame 0 and the frame behind it are dropped by a core reset that comes with a plane 0
-    // update still in staging, so frame 1 must run on the committed set 0A.
+    // The core reset cuts the output of the frame behind frame 0 and the input of the one behind
+    // that, with a plane 0 update still in staging, so the cut frame and frame 1 must both run on
+    // the committed set 0A.
     start = cycle + 10;
     output_0 = start + 1 + latency(WIDTH);
     fork
       begin
         drive_frame(frames[0], start);
-        drive_frame(make_frame(0, IMAGE_BLOCKS, 44, ""), start + FRAME_CYCLES);
+        drive_frame(make_frame(0, IMAGE_BLOCKS, 44, "traffic_cut"), start + FRAME_CYCLES);
+        drive_frame(make_frame(1, IMAGE_PHANTOM, 46, ""), start + 2 * FRAME_CYCLES);
         drive_idle();
       end
       begin
@@ -512,7 +524,7 @@ module azolla_wdn_tb;
         check_counters(1, 1, 0, 0, start_errors, 1, FLAG_START | FLAG_INPUT);
       end
       begin
-        wait_cycle(output_0 + 1100);
+        wait_cycle(output_0 + FRAME_CYCLES + 1100);
         core_reset_cutting(8);
         drive_frame(make_frame(0, IMAGE_PHANTOM, 45, ""), cycle + SYNC_CYCLES, cycle + SYNC_CYCLES + 16);
         drive_idle();
@@ -738,8 +750,9 @@ module azolla_wdn_tb;
       test = "workload";
     #1;
     case (test)
-      "workload": watchdog_cycles = 40000 + 3 * latency(WORKLOAD_WIDTH) + WORKLOAD_FRAMES * WORKLOAD_HEIGHT * WORKLOAD_WIDTH;
-      "traffic": watchdog_cycles = 40000 + 200 * ring_cycles_in_core(12) + 5 * FRAME_CYCLES + 2 * latency(WIDTH);
+      "workload": watchdog_cycles = 40000 + 3 * latency(WORKLOAD_WIDTH) + WORKLOAD_FRAMES * WORKLOAD_HEIGHT * WORKLOAD_WIDTH
+                                    + latency(SMALLEST_WIDTH) + WORKLOAD_HEIGHT * SMALLEST_WIDTH / 2;
+      "traffic": watchdog_cycles = 40000 + 200 * ring_cycles_in_core(12) + 6 * FRAME_CYCLES + 2 * latency(WIDTH);
       "ring": watchdog_cycles = 50000;
       default: watchdog_cycles = 40000;
     endcase

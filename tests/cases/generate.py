@@ -34,6 +34,7 @@ SHARED_1_PARENT_SCALE = (16384, 20000, 12000, 30000, 8000, 65535)
 
 WIDTH = 1088
 LINE_BEATS = WIDTH // 4
+SMALLEST_WIDTH = 1024
 
 
 def shared(width, height=32, alternative=False):
@@ -46,11 +47,13 @@ def shared(width, height=32, alternative=False):
 FRAMES = [
     ("workload_0", PHANTOM, 21, 2048, 32, DEFAULT, False, None),
     ("workload_1", PHANTOM, 22, 2048, 32, SET_1A, False, None),
+    ("workload_2", PHANTOM, 31, SMALLEST_WIDTH, 32, DEFAULT, False, 24 * SMALLEST_WIDTH // 4 + 8),
     ("traffic_0", PHANTOM, 9, WIDTH, 32, SET_1A, False, 40),
     ("traffic_1", BLOCKS, 3, WIDTH, 32, SET_0A, False, 24 * LINE_BEATS + 100),
     ("traffic_2", EXTREME, 4, WIDTH, 32, SET_1B, True, 28 * LINE_BEATS + LINE_BEATS - 1),
     ("traffic_3", PHANTOM, 5, WIDTH, 32, SET_0X, True, 20 * LINE_BEATS + 17),
     ("traffic_4", BLOCKS, 8, WIDTH, 32, DEFAULT, False, 26 * LINE_BEATS + 64),
+    ("traffic_cut", BLOCKS, 44, WIDTH, 32, SET_0A, False, None),
 ]
 
 

@@ -11,7 +11,7 @@ mkdir -p "$build"
 
 width=${WIDTH:-1024}
 height=${HEIGHT:-32}
-frames=${FRAMES:-3}
+frames=${FRAMES:-4}
 python3 "$here/vectors.py" "$build/vectors" --width "$width" --height "$height" --frames "$frames" "$@"
 
 cd "$root"

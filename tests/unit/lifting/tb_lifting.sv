@@ -248,6 +248,18 @@ module tb_lifting;
   int               store_errors [3];
   int               raw_rows [3];
 
+  // The LL streams name their frame and row with the start alone, so both are
+  // inverted in every cycle without a start on the way into the next level.
+  logic [1:0]       ll1_frame_in;
+  logic [10:0]      ll1_row_in;
+  logic [1:0]       ll2_frame_in;
+  logic [10:0]      ll2_row_in;
+
+  assign ll1_frame_in = ll1_start ? ll1_frame : ~ll1_frame;
+  assign ll1_row_in = ll1_start ? ll1_row : ~ll1_row;
+  assign ll2_frame_in = ll2_start ? ll2_frame : ~ll2_frame;
+  assign ll2_row_in = ll2_start ? ll2_row : ~ll2_row;
+
   wdn_lift_fwd #(
     .LEVEL (1)
   ) u_fwd1 (
@@ -296,8 +308,8 @@ module tb_lifting;
     .rst_n          (rst_n),
     .frame_bus      (frame_bus),
     .in_start       (ll1_start),
-    .in_frame       (ll1_frame),
-    .in_row         (ll1_row),
+    .in_frame       (ll1_frame_in),
+    .in_row         (ll1_row_in),
     .in_valid       (ll1_valid),
     .in_data        ({18'd0, ll1_data}),
     .ll_start       (ll2_start),
@@ -337,8 +349,8 @@ module tb_lifting;
     .rst_n          (rst_n),
     .frame_bus      (frame_bus),
     .in_start       (ll2_start),
-    .in_frame       (ll2_frame),
-    .in_row         (ll2_row),
+    .in_frame       (ll2_frame_in),
+    .in_row         (ll2_row_in),
     .in_valid       (ll2_valid),
     .in_data        ({18'd0, ll2_data}),
     .ll_start       (ll3_start),

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Writes stimulus and expected results for the lifting testbench.
 
-Two frames run back to back through the three forward levels and the three
-inverse levels. The detail stores of the testbench give the inverse the
-shrunk value of each raw coefficient at unit gain, so the expected values are
-the reference model's decomposition and reconstruction of those values.
+Up to four frames, one for each frame tag, run back to back through the three
+forward levels and the three inverse levels. The detail stores of the
+testbench give the inverse the shrunk value of each raw coefficient at unit
+gain, so the expected values are the reference model's decomposition and
+reconstruction of those values.
 """
 import argparse
 import sys
@@ -27,7 +28,8 @@ def frames(width, height, seed):
     texture = np.clip(ramp + rng.integers(-40, 41, size=(height, width)), 0, formats.Z_MAX)
     edges = np.where((columns // 37 + rows // 5) % 2 == 0, formats.Z_MAX, 0)
     edges[:, :width // 4] = noise[:, :width // 4]
-    return [noise, texture, edges]
+    bands = np.where((rows // 3) % 2 == 0, formats.Z_MAX - (columns % 7), columns % 5)
+    return [noise, texture, edges, bands]
 
 
 def write(path, values, bits):

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Usage: run.sh [build folder]. Runs the detail store testbench at levels 1, 2
-# and 3, then the overwrite case, which must fail on the live-row assertion.
+# and 3, then the trailing reads of each level, then the overwrite case, which
+# must fail on the live-row assertion.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -25,6 +26,11 @@ for width in 1024 2048; do
     "$build/level3/Vtb_detail_store" +width=$width +seed=$seed +rounds=24 | tee "$build/level3_w${width}_s$seed.log"
     grep -q "PASS store level 3" "$build/level3_w${width}_s$seed.log"
   done
+done
+
+for level in 1 2 3; do
+  "$build/level$level/Vtb_detail_store" +width=2048 +seed=1 +rounds=20 +trail | tee "$build/level${level}_trail.log"
+  grep -q "PASS store level $level" "$build/level${level}_trail.log"
 done
 
 # expected failure: a row read after its ring position was taken by a newer row

@@ -8,6 +8,7 @@ module tb_detail_store;
 
   localparam int STREAMS = 26;
   localparam int MAX_COLUMNS = 1024;
+  localparam int LATE_LAST = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -121,6 +122,7 @@ module tb_detail_store;
   int rounds;
   int seed;
   bit overwrite_case;
+  bit trail_case;
   int columns;
   int rows_per_frame;
 
@@ -133,6 +135,7 @@ module tb_detail_store;
   bit          job_gaps [STREAMS];
   int          job_after [STREAMS];
   bit          job_chained [STREAMS];
+  bit          job_late_last [STREAMS];
   bit          started [STREAMS];
   int          job_frame [STREAMS];
   int          job_row [STREAMS];
@@ -206,6 +209,7 @@ module tb_detail_store;
             write_value[s] <= job_values[s][column[s]];
             last[s] <= (column[s] == columns - 1);
             column[s]++;
+            if (job_late_last[s] && column[s] == columns - 1) wait_left[s] += LATE_LAST;
             if (column[s] == columns) begin
               running[s] = 1'b0;
               rows_written++;
@@ -247,6 +251,15 @@ module tb_detail_store;
     frame_bus.accept = 1'b0;
   endtask
 
+  // cycles from a round's start until every write of the round has reached
+  // its macro, with the shrunk writes of the shared unit one after another
+  function automatic int write_span();
+    int span;
+    span = columns * stream_period(0);
+    if (LEVEL > 1 && 3 * columns > span) span = 3 * columns;
+    return span + 3 * LATE_LAST + 64;
+  endfunction
+
   function automatic int live_row(input int round, input int r);
     int oldest;
     oldest = round - ring_rows(r) + 1;
@@ -257,8 +270,12 @@ module tb_detail_store;
   // round i writes row i of the ring sequence on every write port and reads
   // a row that is live for the whole round on every read port. The oldest row
   // is overwritten in the round, so reads choose among the R-1 newest rows.
+  // A trailing round reads the oldest live row of each ring once the round's
+  // writes are done. That row sits in the position after the one just
+  // written, so a write that runs past its row's last word shows there. The
+  // last push of each write comes late, after the word before it has left.
   task automatic plan_round(input int round, input int round_start, input bit aligned,
-                            input bit hot, input bit follow);
+                            input bit hot, input bit follow, input bit trail);
     int frame_number;
     int tag;
     int k;
@@ -269,6 +286,7 @@ module tb_detail_store;
       job_start[s] = -1;
       job_after[s] = -1;
       job_chained[s] = 1'b0;
+      job_late_last[s] = 1'b0;
       started[s] = 1'b0;
     end
     together = $urandom_range(1);
@@ -289,6 +307,7 @@ module tb_detail_store;
       if (s < 6) begin
         job_frame[s] = tag;
         job_row[s] = k;
+        job_late_last[s] = trail;
         for (int c = 0; c < columns; c++) begin
           logic [15:0] value;
           value = ($urandom_range(1) == 0) ? 16'($urandom) : 16'($signed(16'($urandom_range(2000))) - 16'sd1000);
@@ -302,6 +321,10 @@ module tb_detail_store;
         continue;
       end
       source = hot ? pick[r] : live_row(round, r);
+      if (trail) begin
+        source = (round >= ring_rows(r) - 1) ? round - ring_rows(r) + 1 : live_row(round, r);
+        job_start[s] = round_start + write_span();
+      end
       if (overwrite_case && s == 8 && round == ring_rows(r) + 1) begin
         source = round - 1 - ring_rows(r);
         $display("overwrite case: round %0d reads row %0d of ring %0d, whose position row %0d took in round %0d",
@@ -361,6 +384,7 @@ module tb_detail_store;
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 40;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     overwrite_case = $test$plusargs("overwrite");
+    trail_case = $test$plusargs("trail");
     void'($urandom(seed));
 
     columns = width_setting >> LEVEL;
@@ -405,15 +429,21 @@ module tb_detail_store;
     rst_n = 1'b1;
     repeat (5) @(posedge clk);
 
-    $display("store level %0d: W %0d, H %0d, %0d rounds of %0d cycles, seed %0d%s", LEVEL,
+    if (trail_case) round_cycles += write_span();
+
+    $display("store level %0d: W %0d, H %0d, %0d rounds of %0d cycles, seed %0d%0s%0s", LEVEL,
              width_setting, height_setting, rounds, round_cycles, seed,
-             overwrite_case ? ", overwrite case" : "");
+             overwrite_case ? ", overwrite case" : "", trail_case ? ", trailing reads" : "");
     for (int round = 0; round < rounds; round++) begin
       if (round % rows_per_frame == 0) begin
         accept_frame((round / rows_per_frame) % 4);
         repeat (20) @(posedge clk);
       end
-      plan_round(round, cycle + 2, round % 3 == 0, round % 3 == 0, round % 4 == 2);
+      if (trail_case) begin
+        plan_round(round, cycle + 2, 1'b1, 1'b0, 1'b0, 1'b1);
+      end else begin
+        plan_round(round, cycle + 2, round % 3 == 0, round % 3 == 0, round % 4 == 2, 1'b0);
+      end
       repeat (round_cycles) @(posedge clk);
     end
     repeat (20) @(posedge clk);
