@@ -57,9 +57,11 @@ export FLOW_DONT_USE := $(LAYOUT_DONT_USE)
 
 # A stage runs again only when the content of its inputs or its settings has
 # changed. The sum is kept beside the outputs and written after a clean run.
+# Inputs are named relative to the build folder, so that a copied build keeps
+# its sums.
 define stage
 	@mkdir -p $(B)/$(1)
-	@sum=$$( { echo '$(2) $(3)'; cat $(2); } | sha256sum | cut -c1-64 ); \
+	@sum=$$( { echo '$(subst $(B)/,,$(2)) $(3)'; cat $(2); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(B)/$(1)/$(TOP).$(4) ] && [ "$$sum" = "$$(cat $(B)/$(1)/inputs.sha256 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -148,7 +150,7 @@ outline: floorplan
 
 clean-stages:
 	rm -rf $(B)/synth $(B)/floorplan $(B)/pdn $(B)/scan $(B)/place $(B)/cts $(B)/cts_repair \
-	  $(B)/groute $(B)/droute $(B)/eco $(B)/final $(B)/gds $(B)/views
+	  $(B)/groute $(B)/droute $(B)/eco $(B)/final $(B)/gds $(B)/views $(B)/reports $(B)/handoff
 
 # unit testbenches, each in its own folder
 UNIT_BUILD := $(B)/unit
@@ -225,11 +227,8 @@ signoff-early: early-def
 
 # Slack on the routed layout, each mode in a run of its own at SS and FF, and
 # its macros and supplies in a third, so that make -j 3 runs the three side by
-# side. Sign-off's constraint checks need both modes in one run and an hour a
-# mode at this size, so they judge the placed layout in the early run and the
-# routed one in the whole run. The router's own violations stop the droute
-# stage, and a net without wire stops the final stage; sign-off's routing
-# check takes over an hour at this size and runs in the whole run only.
+# side. The landing checks take only the third and the project's own timing
+# reports (make reports), since sign-off times both modes in the whole run.
 signoff-routed: signoff-routed-func signoff-routed-shift signoff-routed-layout
 
 routed_timing := slack
@@ -263,15 +262,19 @@ SIGNOFF_WHOLE_OUT ?= $(B)/signoff/whole
 
 .PHONY: signoff
 
+SIGNOFF_ARGS ?=
+
 signoff: gds views
 	@failed=""; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory reports || failed="$$failed reports"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory audit || failed="$$failed audit"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_STAGE=final SCAN_SIM_CHAINS=$(B)/place/scan_chains.txt || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
 	$(MAKE) --no-print-directory equivalence || failed="$$failed equivalence"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_WHOLE_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_WHOLE_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	echo "signoff: own checks and sign-off command failed:$${failed:- none}"; \
 	test -z "$$failed"
 

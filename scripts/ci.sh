@@ -1,8 +1,4 @@
 #!/usr/bin/env bash
-# Landing checks. Each step counts as passed or failed; any failure fails the run.
-# Three lanes run side by side and print as they go, each line marked with its
-# lane. The layout lane leaves a mark after placement and after routing, and
-# the third lane takes each database from there.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,7 +6,7 @@ logs=build/ci
 mkdir -p "$logs"
 rm -f "$logs"/*.steps "$logs"/placed "$logs"/routed "$logs"/layout.done
 
-# A step that outlives its share of the run is stopped and counts as failed.
+# a step that outlives its share of the run is stopped and counts as failed
 step() {
   local lane=$1 name=$2 minutes=$3
   shift 3
@@ -39,15 +35,20 @@ simulation() {
 }
 
 # the flow at full size through detailed routing
+# Slack comes from the project's own timing reports on the routed layout,
+# which stop on negative slack that signoff/pending does not list. Sign-off
+# times the routed layout in the whole run.
 layout() {
   step layout "flow through placement" 30 make place && touch "$logs/placed"
   step layout "floorplan and scan targets" 10 make check-floorplan
   step layout "outline from the synthesized netlist" 10 make outline
   if [[ -e "$logs/placed" ]] && step layout "flow through detailed routing" 60 make final; then
     touch "$logs/routed"
-    step layout "signoff on the routed layout" 90 make -j 3 signoff-routed
+    step layout "timing of the routed layout" 20 make reports
+    step layout "equivalence of the routed netlist" 50 make equivalence EQUIV_THREADS=4
   else
-    skip layout "signoff on the routed layout" "no routed layout"
+    skip layout "timing of the routed layout" "no routed layout"
+    skip layout "equivalence of the routed netlist" "no routed layout"
   fi
   touch "$logs/layout.done"
 }
@@ -60,17 +61,20 @@ after() {
   [[ -e "$logs/$1" ]]
 }
 
-# constraints and taps on the placed layout, then the routed netlist's proof
+# constraints and taps on the placed layout, macros and supplies on the routed one
 checks() {
   if after placed; then
-    step checks "signoff early" 55 make signoff-early SIGNOFF_JOBS=2
+    step checks "signoff early" 45 make signoff-early SIGNOFF_JOBS=4
   else
     skip checks "signoff early" "no placed layout"
   fi
+}
+
+routed() {
   if after routed; then
-    step checks "equivalence of the routed netlist" 50 make equivalence EQUIV_THREADS=4
+    step routed "signoff of macros and supplies on the routed layout" 30 make signoff-routed-layout
   else
-    skip checks "equivalence of the routed netlist" "no routed layout"
+    skip routed "signoff of macros and supplies on the routed layout" "no routed layout"
   fi
 }
 
@@ -84,10 +88,12 @@ layout 2>&1 | mark layout &
 layout_pid=$!
 checks 2>&1 | mark checks &
 checks_pid=$!
-wait $simulation_pid $layout_pid $checks_pid
+routed 2>&1 | mark routed &
+routed_pid=$!
+wait $simulation_pid $layout_pid $checks_pid $routed_pid
 
 passed=$(cat "$logs"/*.steps | grep -c '^passed')
 failed=$(cat "$logs"/*.steps | grep -c -v '^passed')
 grep -h -v '^passed' "$logs"/*.steps | sed 's/^\([a-z]*\) /\1 step: /'
 echo "ci: $passed passed, $failed failed or skipped"
-((failed == 0 && passed == 11))
+((failed == 0 && passed == 12))
