@@ -304,12 +304,21 @@ and the leaf trees below the taps are built by the tree builder. Each
 shrinkage unit's clock gate is copied to every tap that serves some of its
 registers, so that gated leaves sit as deep as the others; a copy has the
 same enable and test enable as its original. Branches are padded to one
-arrival. Each SRAM is taken off the tree builder's macro tree and fed by its
-own buffer from the ungated tree, about 30 ps ahead of the register leaves
-(DR-3). The ring clock has its own tree. Every clock net above the last buffer
+arrival. Each SRAM is taken off the tree builder's macro tree and gets its
+own buffer beside its clock pin, which the tree stage hangs on the nearest
+ungated net below the trunk. The ring clock has its own tree. Every clock net above the last buffer
 before a register or an SRAM is held to M6 and M7 for the router.
 
-After the tree the constraints are read again with propagated clocks, and
+The repair stage loads both corners and first sets the SRAM lead, about
+30 ps ahead of the register leaves (DR-3), inside a window of 15 to 45 ps at
+SS and at FF (``flow/sram_clock.tcl``). Each SRAM buffer tries the 30 nearest
+ungated nets that lie 40 to 130 ps ahead of the register mean at SS, with none
+to three pad buffers beside it and four buffer sizes, and keeps the choice
+whose leads lie deepest inside the window at both corners. A feed whose delay
+is mostly wire keeps it at FF while the register leaves speed up, so the
+choice is made at both corners rather than aimed at SS.
+
+After that the constraints are read again with propagated clocks, and
 setup is repaired at SS and hold at FF with both corners loaded, with
 ``scan_en`` free so that shift paths are repaired too
 (``constraints/flow.sdc``). ``scripts/clock_report.tcl`` then measures, one
@@ -320,9 +329,12 @@ outside 15 to 45 ps or a slew over 60 ps.
 Routing
 -------
 
-Global routing keeps a quarter of the M2 and M3 tracks for pin access, 15% of
-M4 and M5, and none of M6 and M7, whose reserved tracks are already missing
-from the grid. The stage repairs timing on the global routes and fails on any
+Global routing keeps a quarter of the M2 and M3 tracks for pin access, 5% of
+M5, and none of M4, M6 and M7. The M6 and M7 reserved tracks are already
+missing from the grid. The strip under the south field needs every M4 track
+at the field's west corner, and the wires in it climb over the macros on M5
+to reach M6, so M4 and M5 keep little or nothing (runs route-2 and
+route-3). The stage repairs timing on the global routes and fails on any
 overfull gcell edge, so detailed routing starts only from a clean global route.
 Signals route on M2 to M7. The ECO stage times the routed layout on its own
 extraction, repairs what is left, and reroutes only the nets whose cells
@@ -404,7 +416,7 @@ changed: the sum of its inputs is kept beside its outputs.
      - ``cts_repair/azolla_wdn.odb``, timing reports, ``sram_hold.txt``
    * - ``clock-report``
      - ``scripts/clock_report.tcl``
-     - ``clock_report/slow.txt`` and ``fast.txt``
+     - ``clock_report/slow.txt`` and ``fast.txt`` on estimated wires
    * - ``groute``
      - ``flow/groute.tcl``
      - ``groute/azolla_wdn.odb``, ``congestion.rpt`` when an edge is overfull
@@ -423,6 +435,17 @@ changed: the sum of its inputs is kept beside its outputs.
    * - ``views``
      - ``flow/views_corner.tcl``, ``flow/views.tcl``
      - ``views/``: the hand-off views (see the integration notes)
+   * - ``reports``
+     - ``flow/reports.tcl``, ``scripts/clock_report.tcl``
+     - ``reports/``: timing of both modes at SS, TT and FF and the clock
+       report on the final SPEF
+   * - ``handoff``
+     - ``scripts/compare_model.py``, ``scripts/views_manifest.py``
+     - ``handoff/``: the model comparison and the manifest of every hand-off
+       file
+   * - ``image-overview``
+     - ``scripts/overview_image.tcl``
+     - ``final/azolla_wdn_overview.png``
    * - ``audit``
      - ``scripts/rule_audit.py``
      - ``audit/rule_audit.txt``
