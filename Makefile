@@ -1,9 +1,3 @@
-# BUILD         build folder; build/ is a link into the cache
-# RTL           sources of the block, packages first
-# THREADS       threads of each tool run, at most 8
-# PLATFORM_DIR  ASAP7 platform of the installed flow
-# OPENROAD      OpenROAD, which draws the layout picture
-
 BUILD ?= build
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
@@ -57,7 +51,7 @@ export FLOW_DONT_USE := $(LAYOUT_DONT_USE)
 
 # A stage runs again only when the content of its inputs or its settings has
 # changed. The sum is kept beside the outputs and written after a clean run.
-# Inputs are named relative to the build folder, so that a copied build keeps
+# inputs are named relative to the build folder, so that a copied build keeps
 # its sums.
 define stage
 	@mkdir -p $(B)/$(1)
@@ -172,7 +166,7 @@ unit-lifting:
 unit-shrink:
 	tests/unit/shrink/run.sh $(UNIT_BUILD)/shrink
 
-# Levels 1 and 3 cover the narrowest and the widest ring layout, and the
+# levels 1 and 3 cover the narrowest and the widest ring layout, and the
 # overwrite case must stop on the live-row assertion. At W = 2048 every row
 # fills its ring position, so the trailing reads of level 1 see a write past a
 # row's end. Every width and seed of the three levels runs in unit-full.
@@ -225,7 +219,7 @@ signoff-mutants:
 signoff-early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/place/$(TOP).def -j $(SIGNOFF_JOBS) --out $(B)/signoff/early
 
-# Slack on the routed layout, each mode in a run of its own at SS and FF, and
+# slack on the routed layout, each mode in a run of its own at SS and FF, and
 # its macros and supplies in a third, so that make -j 3 runs the three side by
 # side. The landing checks take only the third and the project's own timing
 # reports (make reports), since sign-off times both modes in the whole run.
@@ -254,7 +248,7 @@ include tools/equivalence.mk
 # later stages and checks, one fragment each
 include $(sort $(wildcard mk/*.mk))
 
-# Whole sign-off: every stage to GDS and the views, the project's own checks,
+# whole sign-off: every stage to GDS and the views, the project's own checks,
 # then the sign-off command. Each own check runs whatever the others gave, and
 # the target fails if any of them or the command fails.
 SIGNOFF_WHOLE_JOBS ?= 2
@@ -290,7 +284,7 @@ netlist-place: place
 netlist-final: final
 	$(call write_netlist,final)
 
-# The routed netlist is proved equal to the RTL in two steps: the placed,
+# the routed netlist is proved equal to the RTL in two steps: the placed,
 # scan-stitched netlist against the RTL with registers free, then the routed
 # netlist against the placed one register by register. A direct proof ends
 # undecided on the copies of the clock gates that the clock tree makes.

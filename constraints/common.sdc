@@ -8,22 +8,22 @@ set_load 5 [all_outputs]
 # on-chip variation
 set_timing_derate -cell_delay -net_delay -early 0.95
 set_timing_derate -cell_delay -net_delay -late 1.05
-# The SRAM has a typical view only, so its own delays carry twice the cells' derate.
+# the SRAM has a typical view only, so its own delays carry twice the cells' derate.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells fakeram_256x128/fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells fakeram_256x128/fakeram_256x128]
 
 # crossings between core_clk and ring_clk
-# The clocks are asynchronous. Every crossing goes through a two-flop
+# the clocks are asynchronous. Every crossing goes through a two-flop
 # synchronizer or is a bus held stable by a four-phase handshake, so the paths
 # get no hold check and are bounded to one period of the receiving clock.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Status and acknowledge into the ring side, bounded to one ring period.
+# status and acknowledge into the ring side, bounded to one ring period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # asynchronous resets
-# Each reset pin reaches only the first stage of its reset synchronizer, so
+# each reset pin reaches only the first stage of its reset synchronizer, so
 # the pin gets a bound of one period of its clock and no hold check.
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

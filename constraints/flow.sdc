@@ -24,7 +24,7 @@ set_output_delay {*}$ring_mean -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring_mean -min 0 [get_ports ring_out_*]
 
 # scan ports
-# The chain ports get no external delay on the clock of their chain. That is
+# the chain ports get no external delay on the clock of their chain. That is
 # tighter than the shift mode for setup and equal to it for hold.
 set core_scan_in {}
 set core_scan_out {}

@@ -1,7 +1,7 @@
 create_clock -name core_clk -period 714 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# Scan shift is off in the functional mode.
+# scan shift is off in the functional mode.
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/common.sdc
@@ -23,7 +23,7 @@ set_output_delay {*}$ring_mean -max 4500 [get_ports ring_out_*]
 set_output_delay {*}$ring_mean -min 0 [get_ports ring_out_*]
 
 # scan ports
-# The chains shift only in the shift mode, and with scan_en held at 0 no flop
+# the chains shift only in the shift mode, and with scan_en held at 0 no flop
 # captures its scan input. The chain ports therefore get the bound of one shift
 # period here and no hold check, the way an asynchronous input does.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*]

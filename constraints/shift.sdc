@@ -1,7 +1,7 @@
 create_clock -name core_clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# Every scan flop takes its scan input.
+# every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common.sdc
@@ -27,7 +27,7 @@ set_output_delay {*}$ring_mean -max 4500 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_mean -min 0 [get_ports {scan_out[15]}]
 
 # pixel and ring ports
-# Nothing is captured from the pixel and ring inputs while the chains shift,
+# nothing is captured from the pixel and ring inputs while the chains shift,
 # and the outputs follow the shifting flops. These ports get the bound of one
 # shift period, and the inputs no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {s_axis_* ring_in_*}]

@@ -63,7 +63,7 @@ proc clock_outputs {inst} {
 }
 
 # SRAMs off the tree
-# The tree builder would put the SRAMs on a macro tree of their own with an
+# the tree builder would put the SRAMs on a macro tree of their own with an
 # arrival of its choosing. They are hung on the finished tree instead.
 set sram_pins {}
 foreach iterm [$core_net getITerms] {
@@ -169,7 +169,7 @@ foreach iterm [$core_net getITerms] {
 }
 
 # clock gate copies at the taps
-# Each clock gate gets one copy per tap that is nearest to some of its
+# each clock gate gets one copy per tap that is nearest to some of its
 # registers. The copy is placed at the tap, shares the enable and test-enable
 # nets, and clocks only those registers, so a gated branch is no deeper than
 # a plain one. The gate itself serves its own nearest tap and is removed
@@ -219,7 +219,7 @@ foreach gate $gates {
         $copy setLocation [expr {$tx - [$master getWidth] / 2}] \
             [expr {$ty + 2 * ([$row yMax] - [$row yMin])}]
         $copy setPlacementStatus PLACED
-        # The tree below the copy is built first and the copy's clock is
+        # the tree below the copy is built first and the copy's clock is
         # chosen after, so it waits on the net above the tap.
         [$copy findITerm $clock_pin] connect [input_net [[$tap_net getFirstOutput] getInst]]
         lappend gated_nets $net
@@ -314,7 +314,7 @@ proc size_closest {buffer sizes pin aim} {
     $buffer swapMaster $best
 }
 
-# Buffers go in front of the head pin until its arrival is within half a
+# buffers go in front of the head pin until its arrival is within half a
 # buffer delay of the aim. The last pad buffer is then sized to land closest.
 set pad_buffers {}
 proc pad {iterm aim {share 0.5}} {
@@ -343,7 +343,7 @@ proc pad {iterm aim {share 0.5}} {
 }
 
 # branch balance
-# The tree builder balances each tap and each gated branch on its own. Every
+# the tree builder balances each tap and each gated branch on its own. Every
 # tap is padded up to the latest register mean, and every clock gate copy
 # takes its clock from the latest net on its tap's path up the trunk that
 # still leaves its registers no later than that mean.
@@ -426,7 +426,7 @@ global_connect
 detailed_placement
 
 # SRAM clock pins
-# Each SRAM gets its own buffer beside its clock pin, hung for now on the
+# each SRAM gets its own buffer beside its clock pin, hung for now on the
 # nearest net of the ungated core tree below the trunk. Its feed, pads and
 # size are chosen in the repair stage, where both corners are loaded.
 set feeds {}
@@ -461,7 +461,7 @@ global_connect
 detailed_placement
 check_placement
 
-# The trunk stays as built through timing repair.
+# the trunk stays as built through timing repair.
 foreach net $trunk_nets {
     set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
 }

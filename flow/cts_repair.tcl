@@ -23,7 +23,7 @@ source flow/settings/floorplan.tcl
 source flow/settings/cts.tcl
 source flow/settings/cts_repair.tcl
 
-# Port delays count from the mean register arrival once the tree is built.
+# port delays count from the mean register arrival once the tree is built.
 read_db $build/cts/$top.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc

@@ -27,7 +27,7 @@ puts "router violations: $markers"
 
 check_antennas
 
-# The database is kept for inspection, but a layout with router violations
+# the database is kept for inspection, but a layout with router violations
 # goes no further.
 if {$markers > 0} {
     error "droute.tcl: $markers router violations"

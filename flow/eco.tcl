@@ -26,7 +26,7 @@ source flow/settings/eco.tcl
 
 read_db $build/droute/$top.odb
 
-# Port delays count from the mean register arrival of the built tree. The flow
+# port delays count from the mean register arrival of the built tree. The flow
 # constraints leave scan_en free, so one mode holds both the functional and the
 # shift paths.
 set ::clock_tree_built 1
@@ -76,7 +76,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 
-# Nets that gained or lost pins, such as those of a removed buffer, and every
+# nets that gained or lost pins, such as those of a removed buffer, and every
 # net of a new or resized cell are touched.
 set touched {}
 foreach net [$block getNets] {
@@ -89,7 +89,7 @@ foreach net [$block getNets] {
     }
 }
 
-# Unchanged cells are locked while the new and resized ones are legalized, and
+# unchanged cells are locked while the new and resized ones are legalized, and
 # placed again afterwards, so that routed neighbours stay where they are.
 set added 0
 set resized 0

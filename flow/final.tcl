@@ -10,7 +10,7 @@ global_connect
 check_placement
 source flow/check_routed.tcl
 
-# The database and DEF are written ahead of extraction, which drops the
+# the database and DEF are written ahead of extraction, which drops the
 # router's patches.
 write_db $build/final/$top.odb
 write_def $build/final/$top.def

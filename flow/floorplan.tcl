@@ -42,7 +42,7 @@ set die_h [um $die_height]
 set core_w [expr {$die_w - 2 * $margin}]
 set core_h [expr {$die_h - 2 * $margin}]
 
-# The core height must be a whole number of 2.16 um steps, which holds both
+# the core height must be a whole number of 2.16 um steps, which holds both
 # the 0.27 um rows and the 0.048 um M4 pin tracks of the flush macros in step.
 if {$core_h % $row_step || $core_w % $site_width} {
     error "core $core_w x $core_h dbu is off the row step or the site grid"
@@ -66,7 +66,7 @@ set core_y1 [expr {$margin + $core_h}]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # reserved tracks
-# Every fourth M6 and M7 track, index 3 mod 4 counted from the die origin, is
+# every fourth M6 and M7 track, index 3 mod 4 counted from the die origin, is
 # left out of the grid: the preferred-direction pattern is rebuilt as three
 # patterns at four times the pitch.
 foreach name $reserved_layers {
@@ -177,7 +177,7 @@ set south_x0 $west_x
 set south_x1 [expr {$east_x + $group_w}]
 
 # keep-outs and taps
-# Rows are cut one halo clear of every macro, and each row piece gets a tap
+# rows are cut one halo clear of every macro, and each row piece gets a tap
 # at both ends and every tap distance between.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo -halo_width_y $halo
@@ -224,7 +224,7 @@ place_column $ring_out $side_pin_layer $die_right $ring_start $pin_pitch
 # clocks, resets and scan enable at mid-south, between the south groups
 set mid [expr {double($center_x) / $dbu}]
 place_row {rst_n scan_en} $south_pin_layer [expr {$mid - 2 * $south_pin_pitch}] 0 $south_pin_pitch
-# The clock pin reaches in to just short of the first row, where the entry
+# the clock pin reaches in to just short of the first row, where the entry
 # buffer stands over it, so that the trunk needs no wire below M6.
 place_pin -pin_name clk -layer $south_pin_layer -location [list $mid 0] -pin_size $clock_pin_size -force_to_die_boundary
 place_row {ring_clk ring_rst_n} $south_pin_layer [expr {$mid + $south_pin_pitch}] 0 $south_pin_pitch

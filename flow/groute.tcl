@@ -25,7 +25,7 @@ source flow/settings/groute.tcl
 
 read_db $build/cts_repair/$top.odb
 
-# Port delays count from the mean register arrival of the built tree. The flow
+# port delays count from the mean register arrival of the built tree. The flow
 # constraints leave scan_en free, so one mode holds both the functional and the
 # shift paths.
 set ::clock_tree_built 1
@@ -40,7 +40,7 @@ foreach {layer adjustment} $layer_adjustments {
 source flow/padding.tcl
 source_hook groute
 
-# The congestion report lists one item per overfull gcell edge. The route is
+# the congestion report lists one item per overfull gcell edge. The route is
 # run with congestion allowed so that the report and the database are written
 # before the stage fails on overflow. The router writes no report when no edge
 # is overfull, so a missing report counts as zero only right after a route

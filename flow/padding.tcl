@@ -1,4 +1,4 @@
-# One site of padding on each side of every cell with five or more signal
+# one site of padding on each side of every cell with five or more signal
 # pins, counted from the LEF, scan flops included. It must be set again in
 # every session that legalizes.
 set padded_masters {}

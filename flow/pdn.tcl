@@ -5,7 +5,7 @@ source flow/settings/pdn.tcl
 read_db $build/floorplan/$top.odb
 set block [ord::get_db_block]
 
-# The reserved-track blockages are lifted while the grid is built and put back
+# the reserved-track blockages are lifted while the grid is built and put back
 # after it. pdngen checks every via against every blockage, which took half an
 # hour with some 3,000 track blockages in place.
 set blockages {}
@@ -50,7 +50,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cu
 define_pdn_grid -name sram -macro -cells $macro_master -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# Trimmed, the M7 straps end flush with the V7 arrays of the outermost M8
+# trimmed, the M7 straps end flush with the V7 arrays of the outermost M8
 # straps, and those cuts lose their M7 end enclosure (V7.M7.EN.1). Untrimmed
 # they run on to the core edge.
 pdngen -skip_trim
@@ -90,7 +90,7 @@ foreach net {VDD VSS} {
 }
 puts "M5 to M6 vias added: $added"
 
-# No supply shape or via landing may touch a reserved M6 or M7 track.
+# no supply shape or via landing may touch a reserved M6 or M7 track.
 set on_reserved 0
 foreach name $reserved_layers {
     set layer [[ord::get_db_tech] findLayer $name]

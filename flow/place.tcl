@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 source flow/padding.tcl
 source_hook place
 
-# The scan enable tree is built by location once the flops are placed, so the
+# the scan enable tree is built by location once the flops are placed, so the
 # placer's own repair must leave the net alone until then.
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $place_density
@@ -18,7 +18,7 @@ unset_dont_touch [get_nets scan_en]
 source flow/scan_stitch.tcl
 
 # port buffers
-# Every switching port meets one buffer, so that the pins present the same
+# every switching port meets one buffer, so that the pins present the same
 # load and drive whatever register or chain sits behind them. The clocks are
 # left to the tree and scan_en, held by case analysis, to its own tree.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

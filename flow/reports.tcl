@@ -29,7 +29,7 @@ set port_groups {
         {ring_* out bound setup}
     }
 }
-# Clocks and resets have sections of their own, and scan_en is a constant in
+# clocks and resets have sections of their own, and scan_en is a constant in
 # both modes.
 set group_ports {
     s_axis_* {s_axis_*}
@@ -56,7 +56,7 @@ proc add {line} {
     lappend ::text $line
 }
 
-# Each section must show at least one path, so that a constraint that has
+# each section must show at least one path, so that a constraint that has
 # stopped matching fails here instead of leaving an empty section.
 proc paths {title args} {
     with_output_to_variable report {
@@ -153,7 +153,7 @@ foreach row $rows {
 }
 add ""
 
-# Drivers without parasitics are timed without wire. Only those that drive
+# drivers without parasitics are timed without wire. Only those that drive
 # nothing, such as unused adder carries and SRAM read bits, may stay so.
 with_output_to_variable report { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] ||
@@ -216,7 +216,7 @@ foreach reset $resets {
     paths "reset $reset" -path_delay max -from [get_ports $reset]
 }
 
-# Boundary timing for the comparison with the timing models, which carry no
+# boundary timing for the comparison with the timing models, which carry no
 # derate or uncertainty because the chip applies its own. The same paths are
 # timed again without them, so this goes last.
 unset_timing_derate

@@ -175,7 +175,7 @@ proc snake {insts band upward} {
 }
 
 # chains 0 to 14: core flops in strips from west to east
-# Each strip runs up its west half and down its east half, so that both ends
+# each strip runs up its west half and down its east half, so that both ends
 # of the chain lie at the south edge where its pins are.
 set band [expr {round($scan_band * $dbu)}]
 set core_flops {}
@@ -227,7 +227,7 @@ foreach first $first_stages {
 }
 
 # stitch
-# The scan output of the RTL is a constant, so its driver is taken off the
+# the scan output of the RTL is a constant, so its driver is taken off the
 # port and removed once it drives nothing.
 proc prune {net} {
     if {[llength [$net getBTerms]] > 0} {
@@ -288,7 +288,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 close $listing
 
 # scan enable tree
-# Sinks are split in the longer direction into as many groups as one buffer
+# sinks are split in the longer direction into as many groups as one buffer
 # each needs, and the buffers are grouped the same way up to the port.
 proc groups {items count} {
     if {$count <= 1} {

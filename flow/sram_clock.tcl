@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
 }
 
 # feeds
-# Every net of the ungated core tree below the trunk can feed an SRAM buffer,
+# every net of the ungated core tree below the trunk can feed an SRAM buffer,
 # except the branch-balance pads' nets, whose buffers are too weak for more
 # load, and the trunk's own nets.
 set sram_buffers {}
@@ -144,7 +144,7 @@ proc nearby {x y reach} {
     lmap item [lsort -real -index 1 $found] { lindex $item 0 }
 }
 
-# Each SRAM buffer gets a chain of pad buffers beside it. It tries the nearest
+# each SRAM buffer gets a chain of pad buffers beside it. It tries the nearest
 # feeds with none to three pads, then sizes on the best few, and keeps the
 # choice with the widest margin. Pads are mostly cell delay, which speeds up
 # at FF as the register leaves do.
@@ -236,7 +236,7 @@ foreach clock_pin $srams {
 lassign [register_means] slow_mean fast_mean
 puts [format "register clock mean %.1f ps SS, %.1f ps FF over %d pins" $slow_mean $fast_mean [llength $registers]]
 
-# Only feeds early enough for a buffer and a lead, and late enough for three
+# only feeds early enough for a buffer and a lead, and late enough for three
 # pads to reach the window, are tried.
 set feeds [lmap feed $feeds {
     lassign $feed net x y

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 source_hook views
 
 # integration constraints, one file a mode
-# The port delays refer to the mean clock arrival of the final tree, so the
+# the port delays refer to the mean clock arrival of the final tree, so the
 # parasitics are read before the constraints.
 set ::clock_tree_built 1
 set_mode func
@@ -25,7 +25,7 @@ write_sdc -mode func $out/${top}_func.sdc
 write_sdc -mode shift $out/${top}_shift.sdc
 
 # netlists
-# Cells without signal pins (taps, fillers, decaps) and antenna diodes have
+# cells without signal pins (taps, fillers, decaps) and antenna diodes have
 # no function and stay out of the logical netlist.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -57,7 +57,7 @@ proc rect_line {x0 y0 x1 y1} {
     return "        RECT  [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;"
 }
 
-# The reserved M6 and M7 tracks are open to the top. Each of those layers is
+# the reserved M6 and M7 tracks are open to the top. Each of those layers is
 # obstructed everywhere but in a channel over each reserved-track blockage,
 # widened by the layer's spacing so that a top wire on the track is legal.
 set die [$block getDieArea]
@@ -137,7 +137,7 @@ foreach net [$block getNets] {
     }
 }
 
-# The abstract's own obstructions are kept on the lower layers only. Above
+# the abstract's own obstructions are kept on the lower layers only. Above
 # them the supply pins take the straps, and the rest of the layers (implants
 # and thresholds of the cells) mean nothing to the top.
 set kept_layers {}
@@ -146,7 +146,7 @@ foreach name $abstract_obstruction_layers {
         lappend kept_layers $name
     }
 }
-# The abstract writer merges the signal pins into the obstructions of their
+# the abstract writer merges the signal pins into the obstructions of their
 # layer, which leaves no pin reachable. Each pin and its spacing are cut out
 # of the obstructions again.
 set keepouts {}

@@ -13,7 +13,7 @@ read_db $build/final/$top.odb
 source_hook views
 
 # timing model constraints
-# The model takes its nominal voltage and temperature from the scene's last
+# the model takes its nominal voltage and temperature from the scene's last
 # library. The SRAM has a typical view only, so its library goes first.
 set macro_libs [lsearch -all -inline $::env(FLOW_LIBS) */$macro_master.lib]
 set scene_libs [concat $macro_libs [lsearch -all -inline -not $::env(FLOW_LIBS) */$macro_master.lib]]
@@ -22,7 +22,7 @@ define_scene views_$corner -mode views -liberty $scene_libs
 read_sdc constraints/views.sdc
 
 # parasitics
-# The platform's LEF gives M8 and M9 no resistance. They hold only supply
+# the platform's LEF gives M8 and M9 no resistance. They hold only supply
 # straps, which are not extracted, and take the extraction rules' values so
 # that none is guessed.
 set_layer_rc -layer M8 -resistance 8.4e-3

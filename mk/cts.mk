@@ -16,7 +16,7 @@ CTS_REPAIR_STEPS = $(PNR_RUN) flow/cts_repair.tcl 2>&1 | tee $(B)/cts_repair/cts
 cts-repair: cts
 	$(call stage,cts_repair,$(CTS_REPAIR_INPUTS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(FAST_LIBS),odb,CTS_REPAIR_STEPS)
 
-# One corner a session, so that neither corner's clock takes the other's delays.
+# one corner a session, so that neither corner's clock takes the other's delays.
 CLOCK_REPORT_DB ?= $(B)/cts_repair/$(TOP).odb
 
 clock-report: cts-repair

@@ -4,7 +4,7 @@
 MAGICK ?= magick
 OVERVIEW_PARTS = $(B)/final/overview
 
-# Every part carries the grey die and core outlines, whose cuts to the macro
+# every part carries the grey die and core outlines, whose cuts to the macro
 # holes would cross the cell area, so only the cells part keeps them.
 OVERVIEW_CLEAN = -channel A -fx 'abs(r-0.63)<0.05 && abs(g-0.63)<0.05 && abs(b-0.64)<0.05 ? 0 : a' +channel
 

@@ -22,7 +22,7 @@ REPORTS_INPUTS = $(B)/final/$(TOP).odb $(B)/final/$(TOP).spef $(B)/synth/$(TOP).
   constraints/common.sdc flow/open.tcl flow/reports.tcl scripts/clock_report.tcl flow/settings/floorplan.tcl \
   flow/settings/cts.tcl $(REPORTS_PENDING)
 
-# One session for each mode and corner, with only that corner's libraries
+# one session for each mode and corner, with only that corner's libraries
 # read. A session that fails leaves the others to run, and the stage fails
 # after the summary is written.
 REPORTS_TIME = /usr/bin/time -a -o $(REPORTS_DIR)/resources.txt -f '$(1): wall %e s, peak %M kB'
@@ -31,7 +31,7 @@ reports_session = $(call REPORTS_TIME,$(1)_$(2)) env FLOW_LIBS="$(REPORTS_LIBS_$
   REPORTS_CORNER=$(2) REPORTS_SDC=$(REPORTS_SDC_$(1)) REPORTS_PENDING=$(REPORTS_PENDING) \
   $(PNR_RUN) flow/reports.tcl > $(REPORTS_DIR)/$(1)_$(2).log 2>&1 || failed="$$failed $(1)_$(2)";
 
-# The clock report fails on a miss that signoff/pending may list under
+# the clock report fails on a miss that signoff/pending may list under
 # clock_report.
 reports_clock = $(call REPORTS_TIME,clock_$(1)) env FLOW_LIBS="$(REPORTS_LIBS_$(1))" \
   CLOCK_REPORT_DB=$(B)/final/$(TOP).odb CLOCK_REPORT_SPEF=$(B)/final/$(TOP).spef \

@@ -6,7 +6,7 @@ GDS_EMPTY_CELLS := fakeram_.*
 # wall time and peak memory of each layout run
 RESOURCES = /usr/bin/time -f 'wall %e s, peak %M kB' -o $(B)/$(1)/resources.txt
 
-# Global route fails on more overfull gcell edges than this. A trial run may
+# global route fails on more overfull gcell edges than this. A trial run may
 # raise it to reach detailed routing, never a run that is signed off.
 ROUTE_OVERFLOW_LIMIT ?= 0
 export ROUTE_OVERFLOW_LIMIT
@@ -43,7 +43,7 @@ FINAL_STEPS = $(call RESOURCES,final) $(PNR_RUN) flow/final.tcl 2>&1 | tee $(B)/
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(PNR_VERSION),def,FINAL_STEPS)
 
-# The merge has its own folder and sum, and its GDS is copied into final/
+# the merge has its own folder and sum, and its GDS is copied into final/
 # for sign-off.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_INPUTS = $(B)/final/$(TOP).def scripts/merge_gds.py

@@ -6,7 +6,7 @@ VIEWS_INPUTS = $(B)/final/$(TOP).odb $(B)/synth/$(TOP).sdc constraints/shift.sdc
   constraints/views.sdc flow/open.tcl flow/views_corner.tcl flow/views.tcl flow/settings/views.tcl flow/settings/floorplan.tcl \
   $(wildcard $(PNR_HOOKS)/views.tcl) scripts/check_views.py scripts/views_manifest.py
 
-# One session a corner, each with only that corner's libraries read, because
+# one session a corner, each with only that corner's libraries read, because
 # a model written with several corners loaded takes the slow clock to output
 # at the fast corner too.
 VIEWS_STEPS = rm -rf $(VIEWS_DIR)/work && \
@@ -34,11 +34,11 @@ VIEWS_FILES = $(VIEWS_DIR)/$(TOP).lef:abstract:all \
 views: final
 	$(call stage,views,$(VIEWS_INPUTS),$(PNR_VERSION) $(FLOW_LIBS) $(FLOW_FAST_LIBS),manifest,VIEWS_STEPS)
 
-# Hand-off to chip integration: each timing model is held against the timing
+# hand-off to chip integration: each timing model is held against the timing
 # reports of its corner, and one manifest names every file that integration
 # takes, from the build folder.
 HANDOFF_DIR = $(B)/handoff
-# The reports put this load on every output, and the models are read at it.
+# the reports put this load on every output, and the models are read at it.
 PORT_LOAD := 5
 MODEL_TOLERANCE := 3
 

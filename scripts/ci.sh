@@ -35,7 +35,7 @@ simulation() {
 }
 
 # the flow at full size through detailed routing
-# Slack comes from the project's own timing reports on the routed layout,
+# slack comes from the project's own timing reports on the routed layout,
 # which stop on negative slack that signoff/pending does not list. Sign-off
 # times the routed layout in the whole run.
 layout() {
@@ -53,7 +53,7 @@ layout() {
   touch "$logs/layout.done"
 }
 
-# Wait for a mark of the layout lane; false if the lane ended without it.
+# wait for a mark of the layout lane; false if the lane ended without it.
 after() {
   until [[ -e "$logs/$1" || -e "$logs/layout.done" ]]; do
     sleep 10

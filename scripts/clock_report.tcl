@@ -21,7 +21,7 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
     estimate_parasitics -placement
 }
 
-# Latency is the midpoint of the early and late arrival, so that the 5%
+# latency is the midpoint of the early and late arrival, so that the 5%
 # derates do not count as skew.
 proc latency {pin} {
     set early [get_property $pin arrival_min_rise]

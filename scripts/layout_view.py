@@ -1,5 +1,3 @@
-"""Reader for the parts of LEF and DEF that the floorplan checks use."""
-
 import math
 import re
 

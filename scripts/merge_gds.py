@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Stream a routed DEF to GDS and merge the layouts of the kit's cells into it."""
-
 import argparse
 import re
 import sys
@@ -16,7 +14,7 @@ def fail(message):
 
 
 def parse_args():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--tech", required=True, help="KLayout technology file of the kit")
@@ -29,7 +27,7 @@ def parse_args():
 
 
 def technology_copy(tech_file, lef_files, work):
-    # The kit's technology names its LEF relative to the DEF's folder, so a
+    # the kit's technology names its LEF relative to the DEF's folder, so a
     # copy with absolute paths is made for this run.
     tree = ElementTree.parse(tech_file)
     lefdef = tree.getroot().find("./reader-options/lefdef")

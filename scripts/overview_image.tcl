@@ -9,7 +9,7 @@ set margin 14
 lassign [ord::get_die_area] x0 y0 x1 y1
 set area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 
-# Only focused nets have their wiring drawn, so the M6 and M7 layers below
+# only focused nets have their wiring drawn, so the M6 and M7 layers below
 # show the clock trunk and nothing else.
 foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
@@ -27,7 +27,7 @@ foreach control {"Nets/Power" "Nets/Ground" "Instances/Physical/Fill cell" "Inst
     gui::set_display_controls $control visible false
 }
 
-# The normal view leaves out cells smaller than a pixel. The detailed view
+# the normal view leaves out cells smaller than a pixel. The detailed view
 # draws every placed cell as a grey dot.
 gui::set_display_controls "Misc/Detailed view" visible true
 save_image -area $area -resolution $resolution $parts/cells.png
@@ -46,7 +46,7 @@ save_image -area $area -resolution $resolution $parts/macros.png
 gui::set_display_controls "Layers/M3" visible false
 
 # pins on M4 and M5, without the macro pins and obstructions on M4
-# Pin names must stay on, because turning them off hides the pin markers too.
+# pin names must stay on, because turning them off hides the pin markers too.
 gui::set_display_controls "Instances/Macro" visible false
 foreach layer {M4 M5} {
     gui::set_display_controls "Layers/$layer" visible true

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Cell density of each floorplan region and the SLVT share of a placed DEF."""
-
 import argparse
 import sys
 
@@ -43,7 +41,7 @@ def regions(design, masters, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Counts the breaches of the product's layout rules in a routed DEF."""
-
 import argparse
 import collections
 import math
@@ -896,7 +894,7 @@ def audit(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True, help="flow settings with the reserved tracks and trunk layers")

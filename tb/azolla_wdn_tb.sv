@@ -37,7 +37,7 @@ module azolla_wdn_tb;
     forever #(period_ns / 2) clk = ~clk;
   end
 
-  // Runs other than the workload may take a faster ring clock to shorten their register traffic.
+  // runs other than the workload may take a faster ring clock to shorten their register traffic.
   initial begin
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     #3.1;
@@ -169,7 +169,7 @@ module azolla_wdn_tb;
     end
   endfunction
 
-  // Drives a frame whose first beat is sampled at edge start + 1. A frame with an expected
+  // drives a frame whose first beat is sampled at edge start + 1. A frame with an expected
   // output file is handed to the stream checker; stop cuts the frame short at that cycle.
   task automatic drive_frame(input frame_t frame, input longint start, input longint stop = -1);
     int beats = frame.width / 4 * frame.height;
@@ -209,8 +209,8 @@ module azolla_wdn_tb;
 
   // resets
 
-  // Both resets are low from time 0, with random inputs, and are released after their lengths.
-  // The core is released at the falling edge of cycle core_length, the ring at the next flit.
+  // both resets are low from time 0, with random inputs, and are released after their lengths.
+  // the core is released at the falling edge of cycle core_length, the ring at the next flit.
   task automatic power_up(input int core_length, input int ring_length);
     fork
       begin
@@ -227,7 +227,7 @@ module azolla_wdn_tb;
     join
   endtask
 
-  // The reset is first sampled low at edge cycle + 1 and high at edge cycle + length + 1. The
+  // the reset is first sampled low at edge cycle + 1 and high at edge cycle + length + 1. The
   // first cycle after it is SYNC_CYCLES edges later, when the synchronized reset is released.
   task automatic core_reset(input int length);
     @(negedge clk);
@@ -238,7 +238,7 @@ module azolla_wdn_tb;
     rst_n = 1;
   endtask
 
-  // As above, and the frame being driven stops while the reset is low.
+  // as above, and the frame being driven stops while the reset is low.
   task automatic core_reset_cutting(input int length);
     @(negedge clk);
     rst_n = 0;
@@ -250,7 +250,7 @@ module azolla_wdn_tb;
     rst_n = 1;
   endtask
 
-  // The copy after a reset lands within 12 ring and 12 core cycles; a commit's within 4 and 4.
+  // the copy after a reset lands within 12 ring and 12 core cycles; a commit's within 4 and 4.
   task automatic settle();
     ring.idle(13);
     wait_until(cycle + 13);
@@ -273,7 +273,7 @@ module azolla_wdn_tb;
       ring.write(ADDR_PARENT_SCALE + i, SHARED_1_PARENT_SCALE[i]);
   endtask
 
-  // Counters are read once their snapshot is at least 16 core and 8 ring cycles old.
+  // counters are read once their snapshot is at least 16 core and 8 ring cycles old.
   task automatic check_counters(input int in_0, input int in_1, input int out_0, input int out_1,
                                 input int start_errors, input int input_errors, input int flags);
     wait_until(cycle + 40);
@@ -296,7 +296,7 @@ module azolla_wdn_tb;
     wait_until(cycle + 20);
   endtask
 
-  // Both resets are held for their minimum lengths from a random state. The core gets a frame
+  // both resets are held for their minimum lengths from a random state. The core gets a frame
   // start in its first cycle after the reset, which must be ignored, and the ring a read, which
   // must be answered.
   task automatic power_up_minimum();
@@ -316,7 +316,7 @@ module azolla_wdn_tb;
     ring.read_check(ADDR_FRAMES_IN_0, 0, "frames in after a start in the first cycle");
   endtask
 
-  // Both resets together while a frame enters, released in both orders. Frame starts after the
+  // both resets together while a frame enters, released in both orders. Frame starts after the
   // core reset ends and before the copy that follows the later release has landed must all be
   // dropped. The core reset is asserted two ring cycles into the ring reset, so that both
   // synchronizers have seen their resets before either ends.
@@ -372,7 +372,7 @@ module azolla_wdn_tb;
 
   // tests
 
-  // The workload frames are the first to run after both resets, so plane 0 must use its
+  // the workload frames are the first to run after both resets, so plane 0 must use its
   // defaults and not the set 0A committed before them.
   task automatic test_workload();
     frame_t frames [WORKLOAD_FRAMES];
@@ -442,7 +442,7 @@ module azolla_wdn_tb;
                    WORKLOAD_FRAMES / 2, 16'(start_errors + 1), 1, FLAG_START | FLAG_INPUT);
   endtask
 
-  // Frames of both planes back to back at the small size, each with an input error, with
+  // frames of both planes back to back at the small size, each with an input error, with
   // commits, a ring reset and a core reset around them. Frame 0 is compared whole, the frame
   // behind it is cut by the core reset once two of its output lines have been compared, and
   // frames 1 to 4 follow that reset.
@@ -472,7 +472,7 @@ module azolla_wdn_tb;
       settle();
     end
 
-    // Starts into the empty block, dropped while disabled and with a width off the 64 grid. The
+    // starts into the empty block, dropped while disabled and with a width off the 64 grid. The
     // status side takes its first snapshot 63 core cycles after a core reset, so the count is
     // read after that.
     wait_until(cycle + 80);
@@ -506,7 +506,7 @@ module azolla_wdn_tb;
     frames[3] = with_fault(make_frame(0, IMAGE_PHANTOM, 5, "traffic_3"), FAULT_OFF_CADENCE, 20, 17);
     frames[4] = with_fault(make_frame(1, IMAGE_BLOCKS, 8, "traffic_4"), FAULT_USER_INSIDE, 26, 64);
 
-    // The core reset cuts the output of the frame behind frame 0 and the input of the one behind
+    // the core reset cuts the output of the frame behind frame 0 and the input of the one behind
     // that, with a plane 0 update still in staging, so the cut frame and frame 1 must both run on
     // the committed set 0A.
     start = cycle + 10;
@@ -565,7 +565,7 @@ module azolla_wdn_tb;
         write_shared_1();
         ring.commit(COMMIT_SHARED);
 
-        // Two commits of plane 1 in a row, with a write between them, and a staging write that
+        // two commits of plane 1 in a row, with a write between them, and a staging write that
         // frame 2 must not see. The second commit's data flit is placed just over 8 ring and 9
         // core cycles before frame 2 starts, the longest that its copy may take with the first
         // transfer still in progress.

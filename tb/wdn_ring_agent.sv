@@ -197,7 +197,7 @@ module wdn_ring_agent #(
     write(base + 3, set.d);
   endtask
 
-  // Holds ring_rst_n low for length ring cycles. The first cycle can carry the data flit of a
+  // holds ring_rst_n low for length ring cycles. The first cycle can carry the data flit of a
   // packet whose header went just before, and the rest carry random flits, or with writes set,
   // a write to PLANE_0 while the pin is low and one to PLANE_0 + 1 after it rises. The release is
   // left to the next flit driven.
@@ -233,7 +233,7 @@ module wdn_ring_agent #(
     release_pending = 1;
   endtask
 
-  // Asserts the reset some cycles after a commit's data flit, leaving the flits to the commit.
+  // asserts the reset some cycles after a commit's data flit, leaving the flits to the commit.
   task automatic reset_after(input int delay, input int length);
     repeat (delay)
       @(negedge ring_clk);
@@ -298,7 +298,7 @@ module wdn_ring_agent #(
       report($sformatf("edge %0d: ring_out_data 0x%08h, expected 0x%08h", edge_out, out_data, data));
   endfunction
 
-  // The reset lasts, for the flits, from the first edge that samples ring_rst_n low until the
+  // the reset lasts, for the flits, from the first edge that samples ring_rst_n low until the
   // synchronized release three edges after the first edge that samples it high.
   function automatic bit in_reset(longint entry);
     for (longint back = entry - SYNC_CYCLES; back <= entry; back++)
@@ -307,7 +307,7 @@ module wdn_ring_agent #(
     return 0;
   endfunction
 
-  // At a falling edge ring_out holds what the node put out at edge edges, which must be the flit
+  // at a falling edge ring_out holds what the node put out at edge edges, which must be the flit
   // that entered at edge edges - 2. Flits that enter during a reset, and a header whose data flit
   // does, may be forwarded or answered, so their output is not checked, and they take no effect.
   always @(negedge ring_clk) begin

@@ -9,7 +9,7 @@ module wdn_stream_checker (
 );
   import wdn_tb_pkg::*;
 
-  // Times are rising edges: the one that samples the first input beat, and the one after which
+  // times are rising edges: the one that samples the first input beat, and the one after which
   // an output beat is on m_axis (seen here at the following falling edge).
   typedef struct {
     longint input_edge;

@@ -1,5 +1,5 @@
 # trunk
-# Each letter halves every region of the level before along x or y, from the
+# each letter halves every region of the level before along x or y, from the
 # whole core down to the taps: four levels give 16 taps in two rows of eight.
 set trunk_splits {x x y x}
 set trunk_buffer BUFx16f_ASAP7_75t_L
@@ -17,7 +17,7 @@ set pad_buffer BUFx2_ASAP7_75t_L
 set pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # SRAM clock pins
-# The SRAMs are clocked ahead of the register leaves to cover their 50 ps
+# the SRAMs are clocked ahead of the register leaves to cover their 50 ps
 # hold. Each takes its clock through its own buffer, whose feed, pads and size
 # the repair stage chooses to keep the lead inside the window at SS and FF.
 set sram_lead 30

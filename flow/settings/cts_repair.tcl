@@ -3,7 +3,7 @@ set setup_margin 10
 set hold_margin 10
 
 # SRAM clock feeds
-# Each SRAM buffer tries this many of the nearest tree nets, found within the
+# each SRAM buffer tries this many of the nearest tree nets, found within the
 # reach or twice it, with up to three pads of the first size.
 set sram_feed_reach 40
 set sram_feed_count 30

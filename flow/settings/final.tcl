@@ -1,4 +1,4 @@
-# Fillers alone close the rows. Decap cells placed after routing can break the
+# fillers alone close the rows. Decap cells placed after routing can break the
 # spacing to wires already on M1 and M2. Every threshold voltage is listed,
 # because a gap takes the implant of its neighbours.
 set fill_cells {}

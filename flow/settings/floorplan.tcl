@@ -1,5 +1,5 @@
 # outline
-# The die was frozen with the RTL. It came from the synthesized area at a
+# the die was frozen with the RTL. It came from the synthesized area at a
 # starting utilization of 61% and an aspect of 3:1, which the outline check
 # still derives, so that a new netlist cannot move it.
 set die_width 634.392
@@ -11,7 +11,7 @@ set aspect 3.0
 # macro fields
 set macro_master fakeram_256x128
 set halo 1.08
-# Both fields stand one row step off the core edge. Wires that cross the
+# both fields stand one row step off the core edge. Wires that cross the
 # south field on M6 spill into the strip below it, which the die margin alone
 # is too narrow to carry.
 set field_inset 2.16

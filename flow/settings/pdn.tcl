@@ -1,4 +1,4 @@
-# Straps on M5 to M7 are centred on tracks of index 1 mod 4, counted from the
+# straps on M5 to M7 are centred on tracks of index 1 mod 4, counted from the
 # die origin, which is 0.080 um plus a whole number of 0.256 um windows. All
 # offsets below are strap centres from the core origin at 2.16 um.
 
@@ -16,7 +16,7 @@ set narrow_width 0.032
 set window 0.256
 
 # M8 and M9 meshes; three narrow M6 straps lie under each M8 strap
-# The offset keeps the top and bottom M8 straps about 0.2 um inside the core,
+# the offset keeps the top and bottom M8 straps about 0.2 um inside the core,
 # where the M7 straps end.
 set mesh_width 1.6
 set m8_pitch 10.752

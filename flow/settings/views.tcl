@@ -1,10 +1,10 @@
 # corners
-# The corner-free views (abstract, netlists, constraints) are written in the
+# the corner-free views (abstract, netlists, constraints) are written in the
 # session of the first corner.
 set view_corners {ss ff}
 
 # extraction model of each corner
-# The platform's extraction rules hold a single model, so both corners
+# the platform's extraction rules hold a single model, so both corners
 # extract with it and their SPEF differ only in name.
 set extraction_models {ss 0 ff 0}
 

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Expected output frames and register defaults for the top-level testbench.
-
-The testbench computes the same synthetic input images (wdn_tb_pkg::pixel), so
-only the reference model's outputs are stored.
-"""
 import argparse
 import pathlib
 import sys
@@ -126,7 +121,7 @@ def outputs():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true", help="fail where a stored file differs")
     arguments = parser.parse_args()
     stale = []

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Shifts every scan chain of a netlist in Verilator and compares it with the chain list."""
-
 import argparse
 import collections
 import hashlib
@@ -217,7 +215,7 @@ def check(chains, shifted, histories, cycles):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--libs", nargs="+", required=True, help="Liberty files of the standard cells")

@@ -1,4 +1,4 @@
-// Each scan flop keeps the last 32 values of its QN, taken after every rising
+// each scan flop keeps the last 32 values of its QN, taken after every rising
 // edge of its own clock pin, and prints them with its instance path at the end.
 module scan_probe (
   input logic CLK,

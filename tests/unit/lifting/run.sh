@@ -1,6 +1,4 @@
 #!/bin/sh
-# Usage: run.sh [build folder] [vectors.py options]. Runs the lifting testbench against the model.
-# WIDTH, HEIGHT and FRAMES set the frame size and count.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)

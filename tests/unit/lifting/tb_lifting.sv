@@ -248,7 +248,7 @@ module tb_lifting;
   int               store_errors [3];
   int               raw_rows [3];
 
-  // The LL streams name their frame and row with the start alone, so both are
+  // the LL streams name their frame and row with the start alone, so both are
   // inverted in every cycle without a start on the way into the next level.
   logic [1:0]       ll1_frame_in;
   logic [10:0]      ll1_row_in;

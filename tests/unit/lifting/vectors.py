@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Writes stimulus and expected results for the lifting testbench.
-
-Up to four frames, one for each frame tag, run back to back through the three
-forward levels and the three inverse levels. The detail stores of the
-testbench give the inverse the shrunk value of each raw coefficient at unit
-gain, so the expected values are the reference model's decomposition and
-reconstruction of those values.
-"""
 import argparse
 import sys
 from pathlib import Path

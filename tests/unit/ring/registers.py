@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the model's register table for the ring testbench: address, access, width, reset."""
 import sys
 from pathlib import Path
 

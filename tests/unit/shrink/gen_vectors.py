@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write rows of shrink unit inputs with the reference model's results."""
-
 import argparse
 import random
 import sys

@@ -1,5 +1,4 @@
 #!/bin/sh
-# usage: run.sh [build folder]
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Writes stimulus and expected results for the stabilizer testbench.
-
-The expected values come from the reference model's stabilize and destabilize.
-"""
 import sys
 from pathlib import Path
 
@@ -41,7 +37,7 @@ def z_values(rng):
     return np.concatenate([edges, wide, near])
 
 
-# Gains with high bits set, each with an offset that brings C * z0^2 >> 16 back
+# gains with high bits set, each with an offset that brings C * z0^2 >> 16 back
 # to mid-range, so that the destabilizer's wide partial products reach the
 # output unclamped. Random offsets almost always clamp these products.
 WIDE_GAINS = [(0x400000, 64), (0x7FFFFF, 11), (0xFFFFFF, 45), (0x555555, 181),

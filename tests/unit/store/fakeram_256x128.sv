@@ -1,4 +1,4 @@
-// Behavioral macro for simulation. The kit's own model merges write data into
+// behavioral macro for simulation. The kit's own model merges write data into
 // the stored word, so it cannot stand in for a memory here.
 module fakeram_256x128 (
   output logic [127:0] rd_out,

@@ -1,7 +1,4 @@
 #!/bin/sh
-# Usage: run.sh [build folder]. Runs the detail store testbench at levels 1, 2
-# and 3, then the trailing reads of each level, then the overwrite case, which
-# must fail on the live-row assertion.
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
