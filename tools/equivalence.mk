@@ -1,4 +1,4 @@
-# The checker refuses a path through a symbolic link and inputs in its own
+# the checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the resolved build folder with its inputs in in/.
 EQUIV_THREADS ?= $(THREADS)
 EQUIV_WALL_S ?= 2400

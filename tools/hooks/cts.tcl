@@ -1,5 +1,5 @@
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Unbounded, the tree builder trades skew for slack, and it aims at the
+# unbounded, the tree builder trades skew for slack, and it aims at the
 # library's slew limit.
 set ::tree_options [list -max_skew $::leaf_max_skew -max_slew $::leaf_max_slew]

@@ -1,4 +1,4 @@
-# Clock nets above the last buffer before the registers and SRAMs keep to
+# clock nets above the last buffer before the registers and SRAMs keep to
 # the trunk layers, which the router reads per net.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getName] in {clk ring_clk}} {

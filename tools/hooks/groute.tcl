@@ -1,6 +1,6 @@
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Clock nets that reach no register or macro clock pin are the trunks of the
+# clock nets that reach no register or macro clock pin are the trunks of the
 # tree. They are held to the trunk layers net by net, so that the leaves route
 # with the signals.
 set register_clock_pins {}
