@@ -40,3 +40,4 @@ bench-4,bench,,,,,,,"three runs pass in 98 s of simulation (shared machine), 280
 mutants-1,mutants,,,,,,,"sign-off's draw before the unit cases: 28 of 30 and 16 of 20; six survivors, each then failed by a unit case on a hand-made copy of the RTL"
 mutants-2,mutants,,,,,,,"same draw after the unit cases: 28 of 30 and 16 of 20, the same six survivors (sign-off runs the top-level testbench only)"
 mutants-3,mutants,,,,,,,"same draw with the testbench of bench-4: 28 of 30 and 16 of 20, the same six survivors"
+ci-7,landing checks,17.9,0.0,9.6,0,0,,"clean clone of 0523028, alone: 12 of 12 steps passed in 34 min; own timing reports in place of sign-off's routed timing; final DEF identical to route-3"
