@@ -4,8 +4,8 @@ Integration notes
 ``azolla_wdn`` is one flat hard block. The chip places it between the DRAM
 reader on its west side and the compositor on its east side, feeds its clocks
 and resets from the south edge, and lets its display and DRAM buses cross it
-on the reserved M6 and M7 tracks. Figures marked route-2 come from the hand-off
-reports of the route-2 layout and are renewed with every layout.
+on the reserved M6 and M7 tracks. Figures marked route-3 come from the hand-off
+reports of the route-3 layout and are renewed with every layout.
 
 Placement
 ---------
@@ -81,7 +81,7 @@ models carry as their clock tree paths. Insertion counts from the pin without
 derate. The earliest core sinks are the SRAM clock pins, which are clocked
 ahead of the register leaves to cover the SRAM's hold time.
 
-.. list-table:: Insertion from the clock pins, route-2 layout (ps)
+.. list-table:: Insertion from the clock pins, route-3 layout (ps)
    :header-rows: 1
 
    * - Clock
@@ -91,24 +91,24 @@ ahead of the register leaves to cover the SRAM's hold time.
      - Register skew
    * - ``clk``
      - SS
-     - 329.9
-     - 409.8
-     - 47.5
+     - 312.9
+     - 395.9
+     - 40.4
    * - ``clk``
      - FF
-     - 201.6
-     - 261.7
-     - 42.8
+     - 199.9
+     - 252.7
+     - 38.3
    * - ``ring_clk``
      - SS
-     - 215.9
-     - 236.7
-     - 11.0
+     - 217.0
+     - 238.5
+     - 11.5
    * - ``ring_clk``
      - FF
-     - 134.2
-     - 150.3
-     - 11.2
+     - 135.2
+     - 151.5
+     - 11.3
 
 Resets
 ------
@@ -155,7 +155,7 @@ the pins, from the clock pin's edge and without derate or uncertainty. An input
 setup of -120.9 ps means that the data may arrive up to 120.9 ps after the
 clock edge at ``clk``.
 
-.. list-table:: Worst boundary timing of each port group, route-2 layout (ps)
+.. list-table:: Worst boundary timing of each port group, route-3 layout (ps)
    :header-rows: 1
 
    * - Ports
@@ -164,32 +164,32 @@ clock edge at ``clk``.
      - FF
    * - ``s_axis_*``
      - setup, hold
-     - -120.9, 271.9
-     - -82.1, 185.8
+     - -114.7, 238.7
+     - -92.5, 164.1
    * - ``m_axis_*``
      - clock to output, latest and earliest
-     - 658.5, 501.6
-     - 424.1, 299.1
+     - 634.3, 492.7
+     - 411.8, 293.3
    * - ``ring_in_*``
      - setup, hold
-     - 819.9, -259.6
-     - 371.5, -95.2
+     - 776.1, -292.4
+     - 343.0, -109.2
    * - ``ring_out_*``
      - clock to output, latest and earliest
-     - 572.5, 443.2
-     - 297.5, 244.8
+     - 564.9, 451.1
+     - 294.0, 246.3
    * - ``scan_in`` (shift)
      - setup, hold on ``clk``
-     - -106.9, 252.3
-     - -76.8, 181.6
+     - -108.9, 282.9
+     - -98.4, 168.4
    * - ``scan_out`` (shift)
      - clock to output on ``clk``, latest and earliest
-     - 826.2, 526.0
-     - 488.4, 305.5
+     - 771.2, 503.2
+     - 456.6, 287.7
 
 The ``m_axis_*`` outputs are the tightest ports. At SS they meet the 355 ps
-budget with 7.9 ps to spare in the hand-off reports of the route-2 layout, and
-with 50.4 ps in sign-off run whole-4. Both time the output delay from the same
+budget with 17.9 ps to spare in the hand-off reports of the route-3 layout,
+and with 50.4 ps in sign-off run whole-4 on the route-2 layout. Both time the output delay from the same
 kind of reference register near the mean arrival. The layout tool's timer
 takes that register's early arrival, with the 0.95 derate and the
 reconvergence credit, where sign-off takes its late arrival. The hand-off
@@ -362,7 +362,7 @@ Each report contains, in this order:
 * the boundary paths and clock latencies, timed again without derate and
   uncertainty, from which the model comparison reads the block's figures
 
-.. list-table:: Setup and hold, route-2 layout (ps)
+.. list-table:: Setup and hold, route-3 layout (ps)
    :header-rows: 1
 
    * - Mode
@@ -372,34 +372,34 @@ Each report contains, in this order:
      - FF
    * - ``func``
      - setup
-     - +7.9
-     - +90.4
-     - +127.4
+     - +17.9
+     - +86.6
+     - +129.9
    * - ``func``
      - setup into registers and SRAMs
-     - +9.8
-     - +157.1
-     - +202.1
+     - +22.4
+     - +155.4
+     - +206.5
    * - ``func``
      - hold
-     - +25.4
-     - +14.4
-     - +9.2
+     - +22.8
+     - +14.5
+     - +9.6
    * - ``shift``
      - setup
-     - +104.2
-     - +292.9
-     - +381.3
+     - +126.9
+     - +312.8
+     - +413.9
    * - ``shift``
      - hold
-     - +25.4
-     - +14.4
-     - +9.2
+     - +22.8
+     - +14.5
+     - +9.6
 
 The worst functional setup path is an ``m_axis_*`` output at every corner, and
 the worst shift setup path is the bounded crossing from ``ring_clk`` into the
 core. Sign-off run whole-4 found +15.4, +158.4 and +202.0 ps into the
-registers of the same layout, on parasitics that it extracts itself.
+registers of the route-2 layout, on parasitics that it extracts itself.
 
 A session fails on negative slack unless ``signoff/pending`` lists its item as
 ``reports/CHECK/MODE/CORNER`` (``reports/hold/shift/ff``, for example, where
@@ -407,9 +407,8 @@ A session fails on negative slack unless ``signoff/pending`` lists its item as
 loaded driver has no parasitics, or a figure cannot be read. The clock report
 runs at SS and FF and fails on a miss unless ``signoff/pending`` lists
 ``clock_report``. Every session runs even when another fails, and the summary
-names the failed ones. On the route-2 layout the clock report fails at both
-corners on the SRAM lead (14.9 ps at SS and 10.4 ps at FF against the 15 ps
-floor), which ``signoff/pending`` lists.
+names the failed ones. On the route-3 layout the clock report passes at both
+corners, with SRAM leads of 19.7 to 44.2 ps at SS and 18.2 to 26.2 ps at FF.
 
 Model comparison
 ~~~~~~~~~~~~~~~~
@@ -422,7 +421,7 @@ from its reports of the same corner, and the clock tree paths with the
 earliest and latest insertion. The tolerance is 3 ps. The models and the
 reports come from one database, one set of parasitics and the same libraries,
 so they differ only by the linear interpolation of the model's tables, at
-most 1.2 ps on the route-2 layout. A tolerance of 3 ps keeps a model error
+most 1.2 ps on the route-3 layout (1.15 ps at SS, 0.77 ps at FF). A tolerance of 3 ps keeps a model error
 well inside the 8 ps hold uncertainty of the chip. A model written with the
 other corner's delays is off by over 100 ps and fails.
 
