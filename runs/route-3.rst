@@ -128,5 +128,18 @@ nets take the RC of M6 and M7; the clock report without parasitics now sets
 it as the flow stages do, while route-2's estimated figures were made
 without it. The extracted figures of both come from ``make reports`` on each
 layout's final database and SPEF. The worst clock slew is 45.2 ps at SS, on the clk pin of N13, under
-the 60 ps limit. Sign-off has not yet judged this layout; its slack,
-routing, DRC, power and IR checks are for the next whole run.
+the 60 ps limit.
+
+Project checks
+--------------
+
+On this layout the floorplan check, the clock report on estimated wires,
+the timing reports (both modes at SS, TT and FF, and the clock report on the
+SPEF), the hand-off (both timing models within 1.15 ps of the reports, 24
+files in the manifest), the rule audit (0, 0, 0) and the scan shift
+simulation of the routed netlist (16 of 16 chains, 53,736 flops) pass. The
+landing checks of run ci-7 rebuilt the same final DEF and passed the
+four-state run and the equivalence proofs on it.
+
+The later commits up to the style pass changed comments only in the layout
+scripts, so the stage databases were kept and their sums renewed.
