@@ -246,20 +246,21 @@ wide.
 
 The chip's grid connects to the M9 straps.
 
-.. list-table:: The block's own static IR drop, sign-off run whole-4
+.. list-table:: The block's own static IR drop, route-3 layout (sign-off run parts-1)
    :header-rows: 1
 
    * - Rail
      - Drop
    * - ``VDD``
-     - 1.18% (8.2 mV)
+     - 1.13% (7.9 mV)
    * - ``VSS``
-     - 1.24% (8.7 mV)
+     - 1.20% (8.4 mV)
 
-The drop was computed with ideal supplies on the M9 straps, the testbench
-workload at TT (345.4 mW) and 2.0 mW for each SRAM. The chip's own drop up to
+The drop was computed with ideal supplies on the M9 pin shapes, the testbench
+workload at TT (342.6 mW) and 2.0 mW for each SRAM. The chip's own drop up to
 the straps adds to it, and the two together must stay within 3% per rail.
-These figures are to be renewed from the next whole sign-off run.
+The worst points lie at SRAM clock pad buffers in the north field's
+channels. The SRAMs have a typical view only, so the figures are estimates.
 
 SRAM views
 ----------

@@ -4,10 +4,10 @@ parts-1: sign-off's layout checks on the route-3 layout
 Before the whole run, the checks that the route-3 changes could move were
 run on its layout (the build of f7ff1af, with the sums renewed after the
 comment-only commits), each with ``--only`` and an output folder of its own:
-slack and electrical rules, routing, DRC and gate-level simulation with the
-restored testbench. Each run ends in SIGNOFF PARTIAL, which is no sign-off.
-Timing, routing and DRC ran side by side from 17:06, gate-level simulation
-from 18:05.
+slack and electrical rules, routing, DRC, gate-level simulation with the
+restored testbench, and power and IR drop on its workload. Each run ends in
+SIGNOFF PARTIAL, which is no sign-off. Timing, routing and DRC ran side by
+side from 17:06, gate-level simulation from 18:05 and power from 18:26.
 
 ::
 
@@ -19,6 +19,9 @@ from 18:05.
            note: the deck ran on 282 of the die's 1408 windows; --seed draws others
            note: 143840 markers lie in 13 rules that stock blocks break too, and are not judged
    PASS  gatesim      6 of 6 items passed, 2148 s
+   PASS  power        4 of 4 items passed, 2506 s
+   PASS  ir           2 of 2 items passed, 3996 s
+           note: static, with ideal supplies: VDD over its 30 pin shapes on M9; VSS over its 29 pin shapes on M9
 
 .. list-table:: Worst slack on sign-off's extraction (ps)
    :header-rows: 1
@@ -44,10 +47,17 @@ from 18:05.
    * - Judged DRC markers
      - 0
      - 0
+   * - Power on the workload at TT
+     - 345.4 mW (seven-run workload)
+     - 342.6 mW (macros 212.7, clock 46.7, leakage 4.9)
+   * - Static IR drop, VDD / VSS
+     - 1.18% / 1.24%
+     - 1.13% / 1.20% (7.9 and 8.4 mV)
 
 The worst functional setup at SS lies in the shared shrink unit's parameter
 accumulator, and at TT and FF on the ``m_axis_tid`` output, whose slack
 sign-off's figures now report as the mode's worst (whole-4's figures gave the
-register paths). Every check passed, with TNS 0. The power and IR
-checks, and the constraint, crossing and equivalence checks of the whole run,
-were not part of these runs.
+register paths). Every check passed, with TNS 0. The workload now ends with
+the 1024-wide frame and lasts 100.7 µs. The constraint, crossing, equivalence,
+placement, supply and LVS checks of the whole run were not part of these
+runs.
