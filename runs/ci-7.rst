@@ -58,3 +58,9 @@ sign-off's own time. ci-6 shared the machine with a whole sign-off run, and
 ci-7 did not, so part of the gain is load. The routing stages took longer
 than in ci-6 because the repair stage now chooses the SRAM clock feeds
 (about 4 minutes). The 30-minute aim is missed by 4 minutes.
+
+Run ci-8 repeated the landing checks from a clean clone of 78a297c, after the
+style pass and the records that followed, again alone on the machine: 12 of
+12 steps passed in 1,737 s (29 minutes), with the early run at 1,052 s, the
+macro and supply checks at 750 s and the flow through detailed routing at
+684 s. The final DEF was again identical to that of route-3.
