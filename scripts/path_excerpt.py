@@ -39,11 +39,13 @@ def paths(text):
         raise ValueError(f"path from {block['start']} has no slack line")
 
 
-def excerpt(report):
+def excerpt(report, label, scale):
     text = report.read_text()
-    head = HEAD.search(text)
-    if not head:
-        raise ValueError(f"{report}: no report heading")
+    if label is None:
+        head = HEAD.search(text)
+        if not head:
+            raise ValueError(f"{report}: no report heading")
+        label = f"{head.group(2)} {head.group(3)}"
     found = list(paths(text))
     lines = []
     for kind, check in (("max", "setup"), ("min", "hold")):
@@ -51,10 +53,10 @@ def excerpt(report):
         if not chosen:
             raise ValueError(f"{report}: no {check} path")
         worst = min(chosen, key=lambda p: p["slack"])
-        lines.append(f"{head.group(2)} {head.group(3)} {check}: slack {worst['slack']:+.2f} ps ({worst['group']})")
+        lines.append(f"{label} {check}: slack {worst['slack'] * scale:+.2f} ps ({worst['group']})")
         lines.append(f"  from {worst['start']}")
         lines.append(f"  to   {worst['end']}")
-        lines.append(f"  arrival {worst['arrival']:.2f}, required {worst['required']:.2f}")
+        lines.append(f"  arrival {worst['arrival'] * scale:.2f} ps, required {worst['required'] * scale:.2f} ps")
     return lines
 
 
@@ -62,13 +64,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+", type=Path)
     parser.add_argument("--title", required=True)
+    parser.add_argument("--labels", nargs="+",
+                        help="one label a report, for reports without the heading of make reports")
+    parser.add_argument("--ns", action="store_true", help="the reports give times in ns")
     args = parser.parse_args()
+    scale = 1000.0 if args.ns else 1.0
+    labels = args.labels or [None] * len(args.reports)
+    if len(labels) != len(args.reports):
+        print("path_excerpt: one label a report is needed", file=sys.stderr)
+        return 1
     out = [f"# {args.title}",
-           "# written by scripts/path_excerpt.py from the timing reports of make reports",
+           "# written by scripts/path_excerpt.py",
            ""]
     try:
-        for report in args.reports:
-            out += excerpt(report)
+        for report, label in zip(args.reports, labels):
+            out += excerpt(report, label, scale)
             out.append("")
     except (OSError, ValueError) as error:
         print(f"path_excerpt: {error}", file=sys.stderr)
