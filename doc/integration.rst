@@ -189,7 +189,7 @@ clock edge at ``clk``.
 
 The ``m_axis_*`` outputs are the tightest ports. At SS they meet the 355 ps
 budget with 17.9 ps to spare in the hand-off reports of the route-3 layout,
-and with 50.4 ps in sign-off run whole-4 on the route-2 layout. Both time the output delay from the same
+and with 57.8 ps in sign-off run whole-5 on the same layout. Both time the output delay from the same
 kind of reference register near the mean arrival. The layout tool's timer
 takes that register's early arrival, with the 0.95 derate and the
 reconvergence credit, where sign-off takes its late arrival. The hand-off
@@ -246,7 +246,7 @@ wide.
 
 The chip's grid connects to the M9 straps.
 
-.. list-table:: The block's own static IR drop, route-3 layout (sign-off run parts-1)
+.. list-table:: The block's own static IR drop, route-3 layout (sign-off run whole-5)
    :header-rows: 1
 
    * - Rail
@@ -399,8 +399,10 @@ Each report contains, in this order:
 
 The worst functional setup path is an ``m_axis_*`` output at every corner, and
 the worst shift setup path is the bounded crossing from ``ring_clk`` into the
-core. Sign-off run whole-4 found +15.4, +158.4 and +202.0 ps into the
-registers of the route-2 layout, on parasitics that it extracts itself.
+core. Sign-off run whole-5 found +22.1, +166.7 and +212.8 ps into the
+registers of the same layout at SS, TT and FF, on parasitics that it
+extracts itself, and +15.7 ps of hold at SS in the shift mode, on the
+``scan_in[9]`` input, where these reports give +23.2 ps.
 
 A session fails on negative slack unless ``signoff/pending`` lists its item as
 ``reports/CHECK/MODE/CORNER`` (``reports/hold/shift/ff``, for example, where

@@ -972,10 +972,12 @@ Counting
 ~~~~~~~~
 
 Synthesis reports 201,970 cells because it counts the 36 macros. Sign-off
-records the 201,934 standard cells as its synthesized cells (run whole-4).
+records the 201,934 standard cells as its synthesized cells (run whole-5).
 Its size check leaves out the 383 buffers and 2 tie cells and compares the
 remaining 201,549 cells with its bar of 255,000. Sign-off's cell area of
-37,167.9 µm² (run whole-4) is the area of the 226,902 placed logic cells.
+37,277.4 µm² (run whole-5) is the area of the 226,955 placed logic cells of
+the route-3 layout (37,167.9 µm² for the 226,902 of the route-2 layout, run
+whole-4).
 
 .. list-table:: Hold buffers by the pins that their chain ends on
    :header-rows: 1
