@@ -44,3 +44,4 @@ ci-7,landing checks,17.9,0.0,9.6,0,0,,"clean clone of 0523028, alone: 12 of 12 s
 parts-1,sign-off,22.1,0.0,9.4,0,0,,"--only runs on the route-3 layout: slack 36 of 36, electrical 13 of 13, routing 6 of 6 (1.878 m), drc 3 of 3 (143,840 unjudged markers), gatesim 6 of 6 with the bench-4 testbench, power 342.6 mW, IR 1.13%/1.20%; SIGNOFF PARTIAL, no sign-off"
 ci-8,landing checks,17.9,0.0,9.6,0,0,,"clean clone of 78a297c (after the style pass), alone: 12 of 12 steps passed in 29 min (early sign-off 1,052 s, macros and supplies 750 s); final DEF identical to route-3"
 whole-5,sign-off,22.1,0.0,9.4,0,0,37277,"whole run of the route-3 layout rebuilt from an emptied build at 7ed2737, both modes at SS/TT/FF, --record: SIGNOFF PASS, 28 checks; own checks all pass (clock report SS/FF, reports, handoff, audit 0/0/0, scan 16/16, four-state, equivalence); shift hold SS +15.7 ps; power 342.6 mW, IR 1.13%/1.20%; 5 h 5 min on 12 jobs"
+release-1,sign-off,22.1,0.0,9.4,0,0,37277,"release run of 2b66663 (--release) on the whole-5 build, whose sources are those of 7ed2737: SIGNOFF PASS, 29 checks, record 18 of 18 figures within 2% (all equal to whole-5); nothing open; 6 h 15 min on 12 jobs"
