@@ -96,7 +96,7 @@ start is ignored.
 
 1. ``CONTROL.enable`` is 1 in the core shadow and the copy after the last reset
    has landed.
-2. The committed width and height are in range.
+2. The width and height in the core shadow are in range.
 3. Either the block is empty (every beat of every accepted frame has left), or
    the start lies a whole number m ≥ H of slots (W/2 cycles) after the previous
    accepted start and the size equals the previous frame's.
@@ -151,8 +151,8 @@ a read) or the data flit as received (for a write). Responses and packets for ot
 nodes pass unchanged. A header that is not followed by a data flit in the next
 cycle, or a data flit without a header before it, is dropped, counted in the
 ring error flag, and never forwarded. After a ring reset the node discards
-flits until a header arrives, so a packet cut by a reset on either side never
-shifts the framing.
+flits until a header arrives, without setting the ring error flag, so a packet
+cut by a reset on either side never shifts the framing.
 
 Registers
 ---------
@@ -191,14 +191,19 @@ return 0.
      - R
      - 0
      - Bit 0 the core holds the committed bank (copy landed, no transfer
-       pending), bit 1 a transfer is in progress.
+       pending), bit 1 a copy request is outstanding (both bits may read 0
+       while a held commit waits for the previous handshake to finish; poll
+       bit 0).
    * - 0x004
      - ERROR_FLAGS
      - R/W1C
      - 0
      - Bit 0 frame start dropped, bit 1 input error inside a frame, bit 2
        ring framing error. Sticky; writing 1 clears. Cleared by a ring
-       reset and kept through a core reset.
+       reset and kept through a core reset. Bits 0 and 1 follow the
+       counters' snapshot, within 9 ring cycles plus 6 core cycles of the
+       event; an event in that time before a core reset, or before a ring
+       reset ends, may set no flag.
    * - 0x008, 0x009
      - FRAMES_IN_0, FRAMES_IN_1
      - R
@@ -336,8 +341,8 @@ Where requests meet
        frame is accepted until the copy has landed. Other beats are ignored.
    * - Flit in the first cycle after a ring reset ends
      - Taken if it is a header, discarded otherwise. The first cycle after a
-       reset is counted from the release of the synchronized reset, three
-       cycles of its clock after the pin rises.
+       reset is the one sampled by the fourth clock edge that samples the pin
+       high; input on the three edges before it is ignored.
    * - Read of a counter while it changes
      - The value of a snapshot taken at most 9 ring cycles plus 6 core cycles
        earlier.

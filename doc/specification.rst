@@ -447,9 +447,9 @@ no asynchronous reset.
 The minimum reset lengths are 8 core cycles for ``rst_n`` and 4 ring cycles for
 ``ring_rst_n``, with the clock running. Both include the three cycles of the
 reset synchronizer. The copy after a ring reset lands within 1 ring cycle plus
-3 core cycles of its synchronized release, and after a core reset within 3
-ring cycles plus 3 core cycles of the reset's start and at least 2 core cycles
-after its end. From three core cycles after a ring reset takes effect until
+3 core cycles of its synchronized release, and after a core reset 2 core
+cycles after its end, or within 3 ring cycles plus 3 core cycles of its start
+if that is later. From three core cycles after a ring reset takes effect until
 its copy has landed, no frame start is accepted. The status side of the
 crossing waits 63 core cycles after a core reset before its first snapshot,
 which assumes that 64 core periods exceed three ring periods.
