@@ -48,6 +48,7 @@ export FLOW_FAST_LIBS := $(FAST_LIBS)
 export FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 export FLOW_HOOKS := $(PNR_HOOKS)
 export FLOW_DONT_USE := $(LAYOUT_DONT_USE)
+export FLOW_PENDING := signoff/pending
 
 # A stage runs again only when the content of its inputs or its settings has
 # changed. The sum is kept beside the outputs and written after a clean run.

@@ -338,7 +338,9 @@ route-3). The stage repairs timing on the global routes and fails on any
 overfull gcell edge, so detailed routing starts only from a clean global route.
 Signals route on M2 to M7. The ECO stage times the routed layout on its own
 extraction, repairs what is left, and reroutes only the nets whose cells
-changed. The final stage adds fill and writes the DEF, the netlist and the
+changed. Both routing stages count the router's markers, keep the database,
+and then fail unless ``signoff/pending`` lists the markers under
+``router_markers``. The final stage adds fill and writes the DEF, the netlist and the
 SPEF, and the GDS is merged with the kit's cell layouts. The macros have no
 layout of their own and stay empty cells in the GDS.
 
@@ -422,10 +424,10 @@ changed: the sum of its inputs is kept beside its outputs.
      - ``groute/azolla_wdn.odb``, ``congestion.rpt`` when an edge is overfull
    * - ``droute``
      - ``flow/droute.tcl``
-     - ``droute/azolla_wdn.odb`` and ``.def``, ``drc.rpt``
+     - ``droute/azolla_wdn.odb`` and ``.def``, ``drc.rpt``, ``markers.txt``
    * - ``eco``
      - ``flow/eco.tcl``
-     - ``eco/azolla_wdn.odb``, ``changes.txt``
+     - ``eco/azolla_wdn.odb``, ``changes.txt``, ``drc.rpt``, ``markers.txt``
    * - ``final``
      - ``flow/final.tcl``
      - ``final/azolla_wdn.def``, ``.odb``, ``.v`` and ``.spef``

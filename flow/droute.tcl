@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/droute.tcl
+source flow/router_markers.tcl
 
 read_db $build/groute/$top.odb
 set ::clock_tree_built 1
@@ -19,16 +20,7 @@ detailed_route \
 write_db $build/droute/$top.odb
 write_def $build/droute/$top.def
 
-# router markers, one item per violation
-set stream [open $build/droute/drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $stream]]
-close $stream
-puts "router violations: $markers"
-
 check_antennas
 
-# the database is kept for inspection, but a layout with router violations
-# goes no further.
-if {$markers > 0} {
-    error "droute.tcl: $markers router violations"
-}
+# the database is kept for inspection
+require_listed_markers [count_router_markers $build/droute/drc.rpt droute] droute

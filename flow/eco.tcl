@@ -23,6 +23,7 @@ proc source_hook {name} {
 source flow/settings/floorplan.tcl
 source flow/settings/droute.tcl
 source flow/settings/eco.tcl
+source flow/router_markers.tcl
 
 read_db $build/droute/$top.odb
 
@@ -148,17 +149,16 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental
 
-set markers 0
+# an empty report stands for a stage that rerouted nothing
+close [open $build/eco/drc.rpt w]
 if {[dict size $touched]} {
     detailed_route \
         -bottom_routing_layer $route_bottom_layer \
         -top_routing_layer $route_top_layer \
         -output_drc $build/eco/drc.rpt
-    set stream [open $build/eco/drc.rpt]
-    set markers [regexp -all -line {^violation type:} [read $stream]]
-    close $stream
     extract repaired
 }
+set markers [count_router_markers $build/eco/drc.rpt eco]
 
 # record of the changes
 set after [dict create \
@@ -178,3 +178,6 @@ report_checks -path_delay min -corner fast -digits 1 > $build/eco/worst_hold.rpt
 
 write_db $build/eco/$top.odb
 write_def $build/eco/$top.def
+
+# the database is kept for inspection
+require_listed_markers $markers eco

@@ -23,14 +23,16 @@ groute: cts-repair
 	$(call stage,groute,$(GROUTE_INPUTS),$(PNR_VERSION) $(LAYOUT_DONT_USE) $(FAST_LIBS) $(ROUTE_OVERFLOW_LIMIT),odb,GROUTE_STEPS)
 
 DROUTE_INPUTS = $(B)/groute/$(TOP).odb constraints/flow.sdc constraints/common.sdc \
-  $(ROUTE_COMMON) flow/droute.tcl flow/settings/droute.tcl $(wildcard $(PNR_HOOKS)/droute.tcl)
+  $(ROUTE_COMMON) flow/droute.tcl flow/settings/droute.tcl flow/router_markers.tcl signoff/pending \
+  $(wildcard $(PNR_HOOKS)/droute.tcl)
 DROUTE_STEPS = $(call RESOURCES,droute) $(PNR_RUN) flow/droute.tcl 2>&1 | tee $(B)/droute/droute.log
 
 droute: groute
 	$(call stage,droute,$(DROUTE_INPUTS),$(PNR_VERSION) $(LAYOUT_DONT_USE),odb,DROUTE_STEPS)
 
 ECO_INPUTS = $(B)/droute/$(TOP).odb constraints/flow.sdc constraints/common.sdc \
-  $(ROUTE_COMMON) flow/eco.tcl flow/settings/eco.tcl flow/settings/droute.tcl $(wildcard $(PNR_HOOKS)/eco.tcl)
+  $(ROUTE_COMMON) flow/eco.tcl flow/settings/eco.tcl flow/settings/droute.tcl flow/router_markers.tcl \
+  signoff/pending $(wildcard $(PNR_HOOKS)/eco.tcl)
 ECO_STEPS = $(call RESOURCES,eco) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(B)/eco/eco.log
 
 eco: droute
