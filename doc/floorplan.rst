@@ -369,11 +369,11 @@ and the flow settings. It fails when any of these is not met:
 clock-trunk wire off M6 and M7 (on non-leaf clock nets, beyond 0.5 um of a pin
 of the net, which is the reach of a via stack to the nearest free track),
 padded cells without their padding, and any shape on a reserved track within a
-wire width and spacing. A wire that joins two pins of the net standing less
-than 1 um apart, such as two stacked pad buffers, is pin access when every
-point of it lies within 0.5 um of one of them. Each count must be zero. ``make scan-sim`` shifts a
-pattern through every chain of a stage's netlist and checks each chain's
-length, order and inversion against ``scan_chains.txt``.
+wire width and spacing. A wire or via is pin access only when it lies
+within 0.5 um of a single pin, so a wire that joins two close pins of a trunk
+net counts as trunk wire. Each count must be zero. ``make scan-sim`` shifts a pattern through every chain of a stage's netlist
+and checks each chain's length, order and inversion against
+``scan_chains.txt``.
 
 Build
 -----

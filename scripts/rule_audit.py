@@ -739,7 +739,7 @@ def count_trunk(args, design, masters, router, trunk, trunk_layers):
     reach = round(args.pin_access * unit)
     wires = vias = length = 0
     layer_length = collections.Counter()
-    access = {"shapes": 0, "length": 0, "farthest": 0, "between": 0}
+    access = {"shapes": 0, "length": 0, "farthest": 0}
     examples = []
     for net in sorted(trunk, key=lambda name: design.net_offsets[name]):
         pins = []
@@ -754,26 +754,6 @@ def count_trunk(args, design, masters, router, trunk, trunk_layers):
 
         def distance(box):
             return min((max(x0 - box[0], y0 - box[1], box[2] - x1, box[3] - y1, 0) for x0, y0, x1, y1 in pins), default=math.inf)
-
-        # A wire between two pins that stand close together, such as two
-        # stacked pad buffers, lies within reach of one pin or the other
-        # along its whole length without lying within reach of either alone.
-        def covered(box):
-            along = 0 if box[2] - box[0] >= box[3] - box[1] else 1
-            across = 1 - along
-            spans = []
-            for pin in pins:
-                low = [pin[0] - reach, pin[1] - reach]
-                high = [pin[2] + reach, pin[3] + reach]
-                if box[across] < low[across] or box[across + 2] > high[across]:
-                    continue
-                spans.append((max(box[along], low[along]), min(box[along + 2], high[along])))
-            position = box[along]
-            for start, end in sorted(spans):
-                if start > position:
-                    break
-                position = max(position, end)
-            return position >= box[along + 2]
 
         statement = next(iter(Statements(args.def_file, design.net_offsets[net])))[1]
         for shape in router.shapes(statement, False, design.net_rules.get(net)):
@@ -792,11 +772,6 @@ def count_trunk(args, design, masters, router, trunk, trunk_layers):
                 access["length"] += shape[3] if shape[0] == "wire" else 0
                 access["farthest"] = max(access["farthest"], gap)
                 continue
-            if shape[0] == "wire" and covered(box):
-                access["shapes"] += 1
-                access["between"] += 1
-                access["length"] += shape[3]
-                continue
             if shape[0] == "wire":
                 wires += 1
                 length += shape[3]
@@ -804,10 +779,9 @@ def count_trunk(args, design, masters, router, trunk, trunk_layers):
                 vias += 1
             if len(examples) < 5:
                 examples.append("net %s: %s at (%.3f %.3f)" % (net, what, box[0] / unit, box[1] / unit))
-    summary = ("non-leaf clock wire: %s; pin access %d wires and vias, %.3f um, the farthest %.3f um from its pin, "
-               "%d wires between two pins") % (
+    summary = "non-leaf clock wire: %s; pin access %d wires and vias, %.3f um, the farthest %.3f um from its pin" % (
         ", ".join("%s %.1f um" % (layer, layer_length[layer] / unit) for layer in sorted(layer_length)) or "none",
-        access["shapes"], access["length"] / unit, access["farthest"] / unit, access["between"])
+        access["shapes"], access["length"] / unit, access["farthest"] / unit)
     return wires, vias, length / unit, examples, summary
 
 
