@@ -266,6 +266,7 @@ signoff: gds views
 	$(MAKE) --no-print-directory reports || failed="$$failed reports"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	$(MAKE) --no-print-directory audit || failed="$$failed audit"; \
+	$(MAKE) --no-print-directory vt-share || failed="$$failed vt-share"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_STAGE=final SCAN_SIM_CHAINS=$(B)/place/scan_chains.txt || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory fourstate || failed="$$failed fourstate"; \
 	$(MAKE) --no-print-directory equivalence || failed="$$failed equivalence"; \

@@ -371,7 +371,10 @@ of the net, which is the reach of a via stack to the nearest free track),
 padded cells without their padding, and any shape on a reserved track within a
 wire width and spacing. A wire or via is pin access only when it lies
 within 0.5 um of a single pin, so a wire that joins two close pins of a trunk
-net counts as trunk wire. Each count must be zero. ``make scan-sim`` shifts a pattern through every chain of a stage's netlist
+net counts as trunk wire. Each count must be zero. ``make vt-share`` runs
+``scripts/vt_share.py`` on the final DEF and fails when SLVT cells exceed 25%
+of the logic instances (fill, tap and decap cells and the macros left out).
+``make scan-sim`` shifts a pattern through every chain of a stage's netlist
 and checks each chain's length, order and inversion against
 ``scan_chains.txt``.
 
@@ -451,6 +454,9 @@ changed: the sum of its inputs is kept beside its outputs.
    * - ``audit``
      - ``scripts/rule_audit.py``
      - ``audit/rule_audit.txt``
+   * - ``vt-share``
+     - ``scripts/vt_share.py``
+     - ``audit/vt_share.txt``
    * - ``scan-sim``
      - ``tests/scan/run_scan.py``
      - ``scan_sim/scan_sim.txt``

@@ -2,12 +2,21 @@
 AUDIT_DEF ?= $(B)/final/$(TOP).def
 AUDIT_DIR := $(B)/audit
 
-.PHONY: audit scan-sim
+.PHONY: audit vt-share scan-sim
 
 audit:
 	@mkdir -p $(AUDIT_DIR)
 	$(PYTHON) scripts/rule_audit.py --def $(AUDIT_DEF) --lef $(FLOW_LEFS) --settings flow/settings/floorplan.tcl \
 	  --padding flow/padding.tcl --sdc constraints/func.sdc | tee $(AUDIT_DIR)/rule_audit.txt
+
+# threshold flavours of the routed layout, against the specification's SLVT limit
+VT_SHARE_DEF ?= $(B)/final/$(TOP).def
+SLVT_LIMIT := 25
+
+vt-share:
+	@mkdir -p $(AUDIT_DIR)
+	$(PYTHON) scripts/vt_share.py --def $(VT_SHARE_DEF) --lef $(FLOW_LEFS) --slvt-limit $(SLVT_LIMIT) \
+	  | tee $(AUDIT_DIR)/vt_share.txt
 
 # scan shift simulation of a stage's netlist against its chain list
 SCAN_SIM_STAGE ?= place
