@@ -83,7 +83,8 @@
     "plusargs": [
       "+test=workload +verilator+rand+reset+2 +verilator+seed+14",
       "+test=traffic +ring_period_ns=2.3 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=ring +ring_period_ns=2.3"
+      "+test=ring +ring_period_ns=2.3",
+      "+test=flags +verilator+rand+reset+2 +verilator+seed+15"
     ]
   },
   "spec": "doc/specification.rst",

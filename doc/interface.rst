@@ -202,8 +202,9 @@ return 0.
        ring framing error. Sticky; writing 1 clears. Cleared by a ring
        reset and kept through a core reset. Bits 0 and 1 follow the
        counters' snapshot, within 9 ring cycles plus 6 core cycles of the
-       event; an event in that time before a core reset, or before a ring
-       reset ends, may set no flag.
+       event, or of the first snapshot 63 core cycles after a core reset for
+       an event before it; an event in that time before a core reset, or
+       before a ring reset ends, may set no flag.
    * - 0x008, 0x009
      - FRAMES_IN_0, FRAMES_IN_1
      - R

@@ -452,7 +452,11 @@ cycles after its end, or within 3 ring cycles plus 3 core cycles of its start
 if that is later. From three core cycles after a ring reset takes effect until
 its copy has landed, no frame start is accepted. The status side of the
 crossing waits 63 core cycles after a core reset before its first snapshot,
-which assumes that 64 core periods exceed three ring periods.
+which assumes that 64 core periods exceed three ring periods. ERROR_FLAGS bits
+0 and 1 are set when a snapshot's start or input error count differs from the
+one before it. The first snapshot after a core reset is compared with zero,
+since the counters restart there, and the first after a ring reset alone
+sets no flag.
 
 Configuration
 -------------

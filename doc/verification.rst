@@ -163,9 +163,19 @@ of the clocks, on which the release order of its resets depends.
 
 Both random runs begin with both resets at their minimum lengths, 8 core and
 4 ring cycles, with a frame start in the first core cycle after them, which
-must be ignored, and a read in the first ring cycle, which must be answered.
+must be dropped, and a read in the first ring cycle, which must be answered.
 
 Workload run
+   * - ``flags``
+     - 10 ns, random (seed 15)
+     - 1024 x 32 starts of one beat or a few, each after a core reset of
+       8 cycles
+     - ERROR_FLAGS bits 0 and 1 after a core reset: a start in the first
+       cycle after the reset, starts dropped while disabled 0 to 80 cycles
+       after that cycle (dense around the first status snapshot, 63 cycles
+       after the reset), and accepted frames whose first beat has TLAST
+       set, 39 to 66 cycles after it. Each counter must read 1 and its flag
+       be set.
 ~~~~~~~~~~~~
 
 Sets 0A and 1A and the size 1088 x 32 are committed, and a frame of plane 0

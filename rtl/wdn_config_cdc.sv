@@ -182,6 +182,8 @@ module wdn_config_cdc
   logic status_request_ring;
   logic status_capture;
   logic status_held;
+  status_t status_reference;
+  logic status_comparable;
 
   wdn_sync u_status_request_sync (
     .clk   (ring_clk),
@@ -191,6 +193,12 @@ module wdn_config_cdc
   );
 
   assign status_capture = status_request_ring & !status_acknowledge;
+
+  // The first snapshot after a core reset holds counts that restarted at
+  // zero, so it is compared with zero. The first after a ring reset alone has
+  // no earlier snapshot to compare with and raises no event.
+  assign status_reference = status_baseline ? '0 : ring_status;
+  assign status_comparable = status_held | status_baseline;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -202,13 +210,11 @@ module wdn_config_cdc
     end else begin
       status_acknowledge <= status_request_ring;
       ring_start_error_event <= status_capture
-                              & status_held
-                              & !status_baseline
-                              & (status_data.start_errors != ring_status.start_errors);
+                              & status_comparable
+                              & (status_data.start_errors != status_reference.start_errors);
       ring_input_error_event <= status_capture
-                              & status_held
-                              & !status_baseline
-                              & (status_data.input_errors != ring_status.input_errors);
+                              & status_comparable
+                              & (status_data.input_errors != status_reference.input_errors);
       if (status_capture) begin
         ring_status <= status_data;
         status_held <= 1'b1;

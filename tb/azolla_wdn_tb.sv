@@ -22,6 +22,10 @@ module azolla_wdn_tb;
   localparam int SHARED_1_STRENGTH [3] = '{'h30, 'h08, 'h20};
   localparam int SHARED_1_PARENT_SCALE [6] = '{16384, 20000, 12000, 30000, 8000, 65535};
 
+  // start delays after a core reset, dense around the first status snapshot 63 core cycles in
+  localparam int DROP_DELAYS [27] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 25, 40, 45, 50, 55, 58, 59, 60,
+                                      61, 62, 63, 64, 65, 66, 70, 80};
+
   // clocks and resets
 
   real period_ns = 0.714;
@@ -297,7 +301,7 @@ module azolla_wdn_tb;
   endtask
 
   // both resets are held for their minimum lengths from a random state. The core gets a frame
-  // start in its first cycle after the reset, which must be ignored, and the ring a read, which
+  // start in its first cycle after the reset, which must be dropped, and the ring a read, which
   // must be answered.
   task automatic power_up_minimum();
     fork
@@ -726,6 +730,62 @@ module azolla_wdn_tb;
       fail($sformatf("ring: error flags 0x%0h after the ring resets", data));
   endtask
 
+  // the core is reset with the flags cleared, and the frame starts delay cycles after the first
+  // cycle after the reset. Its counter must then read 1, and its flag alone be set.
+  task automatic start_after_core_reset(input frame_t frame, input int delay, input int counter,
+                                        input int flag);
+    string what = $sformatf("flags: start %0d cycles after the core reset", delay);
+    ring.write(ADDR_ERROR_FLAGS, FLAG_START | FLAG_INPUT | FLAG_RING);
+    core_reset(8);
+    drive_frame(frame, cycle + SYNC_CYCLES + delay, cycle + SYNC_CYCLES + delay + 16);
+    drive_idle();
+    wait_until(cycle + 40);
+    ring.idle(10);
+    ring.read_check(counter, 1, what);
+    ring.read_check(ADDR_ERROR_FLAGS, flag, what);
+  endtask
+
+  // the counters restart at 0 with every core reset, and the flags, which the core reset keeps,
+  // must still follow the counts.
+  task automatic test_flags();
+    int earliest;
+    power_up(8, 4);
+    write_size(SMALLEST_WIDTH, HEIGHT);
+    ring.write(ADDR_ERROR_FLAGS, FLAG_START | FLAG_INPUT | FLAG_RING);
+    ring.read_check(ADDR_START_ERRORS, 0, "flags: start errors after power-up");
+    ring.read_check(ADDR_ERROR_FLAGS, 0, "flags: error flags after clearing");
+
+    // one beat in the first cycle after a minimum core reset
+    core_reset(8);
+    drive_frame(make_frame(0, IMAGE_PHANTOM, 50, "", SMALLEST_WIDTH), cycle + SYNC_CYCLES,
+                cycle + SYNC_CYCLES + 1);
+    drive_idle();
+    wait_until(cycle + 2000);
+    check_counters(0, 0, 0, 0, 1, 0, FLAG_START);
+
+    // disabled, so that every start is dropped
+    ring.write(ADDR_CONTROL, 0);
+    ring.commit(COMMIT_SHARED);
+    settle();
+    for (int i = 0; i < $size(DROP_DELAYS); i++)
+      start_after_core_reset(make_frame(0, IMAGE_PHANTOM, 51 + i, "", SMALLEST_WIDTH), DROP_DELAYS[i],
+                             ADDR_START_ERRORS, FLAG_START);
+
+    // accepted starts whose first beat has TLAST set, up to 70 cycles after rst_n rises. The copy
+    // lands within 3 ring and 3 core cycles of the reset's first cycle, which is 8 cycles before
+    // the first cycle after it.
+    ring.write(ADDR_CONTROL, 1);
+    ring.commit(COMMIT_SHARED);
+    settle();
+    earliest = ring_cycles_in_core(3) + 3 - 8 + 1;
+    for (int delay = earliest; delay <= 70 - SYNC_CYCLES - 1; delay += 3)
+      start_after_core_reset(with_fault(make_frame(1, IMAGE_BLOCKS, delay, "", SMALLEST_WIDTH),
+                                        FAULT_EARLY_LAST, 0, 0), delay, ADDR_INPUT_ERRORS, FLAG_INPUT);
+
+    // the last frame is dropped before its output is due
+    core_reset(8);
+  endtask
+
   // run
 
   // A random start state gives the design's own assertions garbage until both synchronized
@@ -754,6 +814,7 @@ module azolla_wdn_tb;
                                     + latency(SMALLEST_WIDTH) + WORKLOAD_HEIGHT * SMALLEST_WIDTH / 2;
       "traffic": watchdog_cycles = 40000 + 200 * ring_cycles_in_core(12) + 6 * FRAME_CYCLES + 2 * latency(WIDTH);
       "ring": watchdog_cycles = 50000;
+      "flags": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
   end
@@ -772,6 +833,7 @@ module azolla_wdn_tb;
       "workload": test_workload();
       "traffic": test_traffic();
       "ring": test_ring();
+      "flags": test_flags();
       default: fail($sformatf("no test named %s", test));
     endcase
     ring.idle(4);
