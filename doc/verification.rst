@@ -12,10 +12,10 @@ target are listed in ``tools/README.rst``.
 Landing checks
 --------------
 
-``scripts/ci.sh`` runs three lanes side by side, prints each lane's lines as
-they come, and fails if any step fails or outlives its time limit. The layout
-lane marks when placement and routing are done, and the third lane starts its
-steps from those marks.
+``scripts/ci.sh`` runs four lanes side by side, prints each lane's lines as
+they come, and fails if any of its 13 steps fails or outlives its time limit.
+The layout lane marks when placement and routing are done, and the other two
+lanes start their steps from those marks.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ steps from those marks.
    * - simulation
      - Sign-off, lock, design, bench, coverage and mutants
      - ``signoff-quick``
-     - The locked limits, the design description, the three runs of the
+     - The locked limits, the design description, the four runs of the
        top-level testbench, line and branch coverage, and the mutants drawn
        by sign-off.
    * - layout
@@ -63,38 +63,49 @@ steps from those marks.
      - Flow through detailed routing
      - ``final``
      - Clock tree, repair, routing, ECO and fill. Global routing fails on any
-       overfull gcell edge, detailed routing on any router violation, and the
-       final stage on any signal or clock net with two or more pins and no
-       wire (``flow/check_routed.tcl``).
+       overfull gcell edge, the detailed-route and ECO stages on a router
+       marker that ``signoff/pending`` does not list, and the final stage on
+       any signal or clock net with two or more pins and no wire
+       (``flow/check_routed.tcl``).
    * - layout
-     - Sign-off on the routed layout
-     - ``signoff-routed`` (with ``make -j 3``)
-     - Slack on extracted parasitics at SS and FF, in a run for each mode,
-       beside a third run for macros and supply connections. A miss fails
-       unless ``signoff/pending`` lists it.
+     - Threshold share
+     - ``vt-share``
+     - SLVT cells at most 25% of the logic instances of the final DEF.
+   * - layout
+     - Timing of the routed layout
+     - ``reports``
+     - The project's own timing of both modes at SS, TT and FF on the final
+       SPEF, and the clock report at SS and FF. Negative slack fails unless
+       ``signoff/pending`` lists it.
+   * - layout
+     - Equivalence
+     - ``equivalence``
+     - The routed, scan-stitched netlist against the RTL.
    * - checks
      - Early sign-off
      - ``signoff-early``
      - Unconstrained endpoints, constraints that match nothing, exceptions
        and taps, in both modes at every corner, on the placed DEF, while the
        layout lane routes.
-   * - checks
-     - Equivalence
-     - ``equivalence``
-     - The routed, scan-stitched netlist against the RTL.
+   * - routed
+     - Macros and supplies
+     - ``signoff-routed-layout``
+     - Sign-off's macro and supply-grid checks on the routed layout.
 
 Each build folder sits under ``build/``, which make creates. The landing
-checks time each mode at SS and FF only, in a run of its own
-(``signoff/modes-func.toml`` and ``signoff/modes-shift.toml``). Sign-off's
-constraint checks need both modes in one run, and took about an hour a mode
-on the routed layout at this size, so the landing checks judge them on the
-placed layout, and the whole run (``make signoff``) on the routed one. The
-whole run times both modes at SS, TT and FF (``signoff/modes-all.toml``), and
-adds sign-off's own routing check, which repeats the router's check over the
-whole die and takes over an hour at this size.
+checks time the routed layout with the project's own reports. Sign-off's
+timing of the routed layout, whose constraint checks need both modes in one
+run and took about an hour a mode at this size, runs in the whole run
+(``make signoff``), which times both modes at SS, TT and FF
+(``signoff/modes-all.toml``) and adds sign-off's own routing check over the
+whole die. ``make signoff-routed-func`` and ``signoff-routed-shift`` time one
+mode at SS and FF (``signoff/modes-func.toml``, ``signoff/modes-shift.toml``)
+outside the landing checks.
 
-The final stage's check for nets without wire was seen to fail on a copy of
-the routed database of run whole-1 with the wire of one signal net removed.
+The final stage's check for nets without wire failed on a copy of the routed database
+of run whole-1 with the wire of one signal net removed. The router marker
+check, the strict rule audit and the SLVT check failed on the inputs listed in
+run route-4.
 
 Scan shift simulation
 ---------------------
@@ -155,6 +166,16 @@ the RTL are switched on once both resets have acted.
      - None
      - Every register, forwarded packets, malformed packets and ring resets
        in mid-packet (DR-7).
+   * - ``flags``
+     - 10 ns, random (seed 15)
+     - 1024 x 32 starts of one beat or a few, each after a core reset of
+       8 cycles
+     - ERROR_FLAGS bits 0 and 1 after a core reset: a start in the first
+       cycle after the reset, starts dropped while disabled 0 to 80 cycles
+       after that cycle (dense around the first status snapshot, 63 cycles
+       after the reset), and accepted frames whose first beat has TLAST
+       set, 39 to 66 cycles after it. Each counter must read 1 and its flag
+       be set.
 
 A random start fills every flop, memory and testbench variable that has no
 initial value with random bits. The ring clock of 2.3 ns shortens the
@@ -166,16 +187,6 @@ Both random runs begin with both resets at their minimum lengths, 8 core and
 must be dropped, and a read in the first ring cycle, which must be answered.
 
 Workload run
-   * - ``flags``
-     - 10 ns, random (seed 15)
-     - 1024 x 32 starts of one beat or a few, each after a core reset of
-       8 cycles
-     - ERROR_FLAGS bits 0 and 1 after a core reset: a start in the first
-       cycle after the reset, starts dropped while disabled 0 to 80 cycles
-       after that cycle (dense around the first status snapshot, 63 cycles
-       after the reset), and accepted frames whose first beat has TLAST
-       set, 39 to 66 cycles after it. Each counter must read 1 and its flag
-       be set.
 ~~~~~~~~~~~~
 
 Sets 0A and 1A and the size 1088 x 32 are committed, and a frame of plane 0
