@@ -4,8 +4,8 @@ Integration notes
 ``azolla_wdn`` is one flat hard block. The chip places it between the DRAM
 reader on its west side and the compositor on its east side, feeds its clocks
 and resets from the south edge, and lets its display and DRAM buses cross it
-on the reserved M6 and M7 tracks. Figures marked route-3 come from the hand-off
-reports of the route-3 layout and are renewed with every layout.
+on the reserved M6 and M7 tracks. Figures marked route-4 come from the hand-off
+reports of the route-4 layout and are renewed with every layout.
 
 Placement
 ---------
@@ -81,7 +81,7 @@ models carry as their clock tree paths. Insertion counts from the pin without
 derate. The earliest core sinks are the SRAM clock pins, which are clocked
 ahead of the register leaves to cover the SRAM's hold time.
 
-.. list-table:: Insertion from the clock pins, route-3 layout (ps)
+.. list-table:: Insertion from the clock pins, route-4 layout (ps)
    :header-rows: 1
 
    * - Clock
@@ -91,24 +91,24 @@ ahead of the register leaves to cover the SRAM's hold time.
      - Register skew
    * - ``clk``
      - SS
-     - 312.9
-     - 395.9
-     - 40.4
+     - 316.7
+     - 394.1
+     - 37.3
    * - ``clk``
      - FF
-     - 199.9
-     - 252.7
-     - 38.3
+     - 201.4
+     - 249.5
+     - 27.0
    * - ``ring_clk``
      - SS
-     - 217.0
-     - 238.5
-     - 11.5
+     - 304.7
+     - 320.1
+     - 7.3
    * - ``ring_clk``
      - FF
-     - 135.2
-     - 151.5
-     - 11.3
+     - 176.8
+     - 192.9
+     - 12.5
 
 Resets
 ------
@@ -152,10 +152,10 @@ Port budgets
 The chip reads the block's side of each budget from the timing models. The
 worst figures of each port group are listed below as the models state them, at
 the pins, from the clock pin's edge and without derate or uncertainty. An input
-setup of -120.9 ps means that the data may arrive up to 120.9 ps after the
+setup of -117.6 ps means that the data may arrive up to 117.6 ps after the
 clock edge at ``clk``.
 
-.. list-table:: Worst boundary timing of each port group, route-3 layout (ps)
+.. list-table:: Worst boundary timing of each port group, route-4 layout (ps)
    :header-rows: 1
 
    * - Ports
@@ -164,32 +164,32 @@ clock edge at ``clk``.
      - FF
    * - ``s_axis_*``
      - setup, hold
-     - -114.7, 238.7
-     - -92.5, 164.1
+     - -117.6, 245.2
+     - -117.5, 172.9
    * - ``m_axis_*``
      - clock to output, latest and earliest
-     - 634.3, 492.7
-     - 411.8, 293.3
+     - 564.5, 493.8
+     - 322.8, 291.3
    * - ``ring_in_*``
      - setup, hold
-     - 776.1, -292.4
-     - 343.0, -109.2
+     - -132.3, 207.1
+     - -101.9, 137.9
    * - ``ring_out_*``
      - clock to output, latest and earliest
-     - 564.9, 451.1
-     - 294.0, 246.3
+     - 1354.3, 931.9
+     - 661.5, 485.5
    * - ``scan_in`` (shift)
      - setup, hold on ``clk``
-     - -108.9, 282.9
-     - -98.4, 168.4
+     - -56.5, 253.7
+     - -50.9, 172.7
    * - ``scan_out`` (shift)
      - clock to output on ``clk``, latest and earliest
-     - 771.2, 503.2
-     - 456.6, 287.7
+     - 843.8, 502.2
+     - 488.7, 290.6
 
 The ``m_axis_*`` outputs are the tightest ports. At SS they meet the 355 ps
-budget with 17.9 ps to spare in the hand-off reports of the route-3 layout,
-and with 57.8 ps in sign-off run whole-5 on the same layout. Both time the output delay from the same
+budget with 94.3 ps to spare in the hand-off reports of the route-4 layout,
+and with 143.3 ps in sign-off run parts-2 on the same layout. Both time the output delay from the same
 kind of reference register near the mean arrival. The layout tool's timer
 takes that register's early arrival, with the 0.95 derate and the
 reconvergence credit, where sign-off takes its late arrival. The hand-off
@@ -246,21 +246,22 @@ wide.
 
 The chip's grid connects to the M9 straps.
 
-.. list-table:: The block's own static IR drop, route-3 layout (sign-off run whole-5)
+.. list-table:: The block's own static IR drop, route-4 layout (sign-off run parts-2)
    :header-rows: 1
 
    * - Rail
      - Drop
    * - ``VDD``
-     - 1.13% (7.9 mV)
+     - 1.11% (7.8 mV)
    * - ``VSS``
-     - 1.20% (8.4 mV)
+     - 1.21% (8.4 mV)
 
 The drop was computed with ideal supplies on the M9 pin shapes, the testbench
-workload at TT (342.6 mW) and 2.0 mW for each SRAM. The chip's own drop up to
+workload at TT (343.0 mW) and 2.0 mW for each SRAM. The chip's own drop up to
 the straps adds to it, and the two together must stay within 3% per rail.
-The worst points lie at SRAM clock pad buffers in the north field's
-channels. The SRAMs have a typical view only, so the figures are estimates.
+The worst points lie at a tap buffer of the clock trunk
+(``clock_trunk_4_8``, near x = 365 µm, y = 55 µm). The SRAMs have a typical
+view only, so the figures are estimates.
 
 SRAM views
 ----------
@@ -363,7 +364,7 @@ Each report contains, in this order:
 * the boundary paths and clock latencies, timed again without derate and
   uncertainty, from which the model comparison reads the block's figures
 
-.. list-table:: Setup and hold, route-3 layout (ps)
+.. list-table:: Setup and hold, route-4 layout (ps)
    :header-rows: 1
 
    * - Mode
@@ -373,36 +374,37 @@ Each report contains, in this order:
      - FF
    * - ``func``
      - setup
-     - +17.9
-     - +86.6
-     - +129.9
+     - +10.6
+     - +175.8
+     - +220.1
    * - ``func``
      - setup into registers and SRAMs
-     - +22.4
-     - +155.4
-     - +206.5
+     - +10.6
+     - +181.7
+     - +221.8
    * - ``func``
      - hold
-     - +22.8
-     - +14.5
+     - +19.1
+     - +15.1
      - +9.6
    * - ``shift``
      - setup
-     - +126.9
-     - +312.8
-     - +413.9
+     - +111.3
+     - +312.4
+     - +411.9
    * - ``shift``
      - hold
-     - +22.8
-     - +14.5
+     - +19.1
+     - +15.1
      - +9.6
 
-The worst functional setup path is an ``m_axis_*`` output at every corner, and
-the worst shift setup path is the bounded crossing from ``ring_clk`` into the
-core. Sign-off run whole-5 found +22.1, +166.7 and +212.8 ps into the
-registers of the same layout at SS, TT and FF, on parasitics that it
-extracts itself, and +15.7 ps of hold at SS in the shift mode, on the
-``scan_in[9]`` input, where these reports give +23.2 ps.
+The worst functional setup path at SS lies inside the HL level-one shrinkage
+unit, and at TT and FF it is an ``m_axis_*`` output. The worst shift setup
+path is the bounded crossing from ``ring_clk`` into the core.
+Sign-off run parts-2 found +16.8, +191.0 and +238.8 ps into the registers of
+the same layout at SS, TT and FF, on parasitics that it extracts itself, and
++19.3, +14.4 and +9.0 ps of hold in both modes, where these reports give
++19.1, +15.1 and +9.6 ps.
 
 A session fails on negative slack unless ``signoff/pending`` lists its item as
 ``reports/CHECK/MODE/CORNER`` (``reports/hold/shift/ff``, for example, where
@@ -410,8 +412,8 @@ A session fails on negative slack unless ``signoff/pending`` lists its item as
 loaded driver has no parasitics, or a figure cannot be read. The clock report
 runs at SS and FF and fails on a miss unless ``signoff/pending`` lists
 ``clock_report``. Every session runs even when another fails, and the summary
-names the failed ones. On the route-3 layout the clock report passes at both
-corners, with SRAM leads of 19.7 to 44.2 ps at SS and 18.2 to 26.2 ps at FF.
+names the failed ones. On the route-4 layout the clock report passes at both
+corners, with SRAM leads of 27.8 to 44.4 ps at SS and 17.6 to 27.1 ps at FF.
 
 Model comparison
 ~~~~~~~~~~~~~~~~
@@ -424,7 +426,7 @@ from its reports of the same corner, and the clock tree paths with the
 earliest and latest insertion. The tolerance is 3 ps. The models and the
 reports come from one database, one set of parasitics and the same libraries,
 so they differ only by the linear interpolation of the model's tables, at
-most 1.2 ps on the route-3 layout (1.15 ps at SS, 0.77 ps at FF). A tolerance of 3 ps keeps a model error
+most 1.2 ps on the route-4 layout (1.13 ps at SS, 0.56 ps at FF). A tolerance of 3 ps keeps a model error
 well inside the 8 ps hold uncertainty of the chip. A model written with the
 other corner's delays is off by over 100 ps and fails.
 

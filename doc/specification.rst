@@ -543,7 +543,7 @@ of the period before routing starts.
 Size
 ----
 
-The frozen RTL (commit 8f00d73) synthesizes to 201,934 standard cells, 53,736
+The RTL of commit 8f00d73 synthesizes to 201,934 standard cells, 53,736
 of them registers, beside the 36 SRAM macros. The route-2 layout places
 226,902 logic cells, with 17,203 tap cells and 1,438,851 filler cells besides.
 This is the planned size of the block. The first plan, made before any unit

@@ -310,14 +310,20 @@ traffic run.
      - Time
    * - workload
      - 141,041
-     - 45.5 s
+     - 31.6 s
    * - traffic
      - 133,414
-     - 51.0 s
+     - 30.8 s
    * - ring
      - 5,555
-     - 1.7 s
-   * - All three (run bench-4)
+     - 1.1 s
+   * - flags
+     - 22,833
+     - 4.5 s
+   * - All four (run parts-2)
+     - 302,843
+     - 68.1 s
+   * - The first three in run bench-4, on a machine that other runs shared
      - 280,010
      - 98.2 s
    * - The same three runs without the 1024-wide frame and with two lines of
@@ -328,20 +334,20 @@ traffic run.
      - 453,267
      - about 130 s
 
-The times are the simulator's processor time in sign-off's bench build. Run
-bench-4 ran the bench and coverage checks side by side with three jobs on a
-machine that other runs shared (load average about 10), where the simulator
-managed 1.9 to 2.4 µs of simulated time a second against 2.2 to 2.6 µs in run
-bench-3. The time depends on that load. At the speed of run bench-3 the core
-cycles of run bench-4 would take about 83 s. Either way the testbench is over
+The times are the simulator's processor time in sign-off's bench build. In
+run parts-2 the simulator managed 3.1 to 3.6 µs of simulated time a second,
+against 1.9 to 2.4 µs in run bench-4 and 2.2 to 2.6 µs in run bench-3, so the
+time depends on the machine and its load. Either way the testbench is over
 the 40 s guidance, and gate-level simulation and mutants take longer in
 proportion. The workload run also gives the activity for sign-off's power
 check, which includes the resets at its start and the 1024-wide frame at its
 end.
 
-The three runs reach 1,987 of 1,989 lines and 745 of 749 branches of the RTL
-(99.9% and 99.5%, run bench-4), and leave the same points uncovered as run
-bench-3 and the seven runs before it.
+The four runs reach 1,988 of 1,990 lines and 747 of 751 branches of the RTL
+(99.9% and 99.5%, run parts-2). The points left uncovered are
+``rtl/wdn_line_store.sv`` lines 103 and 104 with the branch at line 103, the
+else branches at ``rtl/wdn_detail_store.sv`` lines 63 and 64, and one
+condition at ``rtl/wdn_shrink_core.sv`` line 348.
 
 Every frame that the testbench takes is compared beat by beat with the
 reference model, in data, TUSER, TLAST, TID and timing, except where a core
@@ -362,7 +368,9 @@ grant bit of the level-one detail store (``wdn_detail_store`` line 653), which
 the traffic run catches at W = 1088. Runs mutants-1 and mutants-2, before and
 after the unit cases below were added, and run mutants-3 with the restored
 comparisons of run bench-4, drew the same 30 and 20 mutants with the same
-verdicts and the same six survivors.
+verdicts and the same six survivors. Run parts-2, with the four-run testbench
+and the mended status crossing, again caught 28 and 16, with one more proved
+equivalent, and left the same six survivors.
 
 Each survivor of the draw now fails a unit case. The mutant was written by
 hand into a copy of the RTL outside the repository, and the unit case was run

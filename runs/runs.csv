@@ -46,3 +46,5 @@ ci-8,landing checks,17.9,0.0,9.6,0,0,,"clean clone of 78a297c (after the style p
 whole-5,sign-off,22.1,0.0,9.4,0,0,37277,"whole run of the route-3 layout rebuilt from an emptied build at 7ed2737, both modes at SS/TT/FF, --record: SIGNOFF PASS, 28 checks; own checks all pass (clock report SS/FF, reports, handoff, audit 0/0/0, scan 16/16, four-state, equivalence); shift hold SS +15.7 ps; power 342.6 mW, IR 1.13%/1.20%; 5 h 5 min on 12 jobs"
 release-1,sign-off,22.1,0.0,9.4,0,0,37277,"release run of 2b66663 (--release) on the whole-5 build, whose sources are those of 7ed2737: SIGNOFF PASS, 29 checks, record 18 of 18 figures within 2% (all equal to whole-5); nothing open; 6 h 15 min on 12 jobs"
 route-4,detailed route,10.6,0.0,9.6,0,0,37145,"layout of the ERROR_FLAGS mend rebuilt from synthesis; router markers 0 after detailed routing and 0 after the ECO reroute (441 cells added, 1,062 nets); strict rule audit 0/0/0; SLVT 5.23%; skew 37.3/27.0 ps; SRAM lead 27.8-44.4 ps SS, 17.6-27.1 ps FF; own timing reports, not sign-off"
+parts-2,sign-off,16.8,0.0,9.0,0,0,37145,"--only runs on the route-4 layout in eight parts: every check run passes (slack 36 of 36, electrical, routing 1.902 m, lvs, drc 3 of 3 (146,829 unjudged markers), gatesim 8 of 8 with the flags run, power 343.0 mW, IR 1.11%/1.21%, logic, constraints, crossings); goals error only for want of layout figures in its part; SIGNOFF PARTIAL, no sign-off"
+ci-9,landing checks,10.6,0.0,9.6,0,0,,"clean clone of 123bc5f beside a sign-off DRC run: 13 of 13 steps passed in 28 min (early sign-off 1,139 s, macros and supplies 624 s); final DEF identical to route-4"
