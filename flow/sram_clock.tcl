@@ -250,6 +250,30 @@ foreach clock_pin $srams {
         [$net getName] $count $pad_size $size $slow $fast]
 }
 
+# each choice loads the feed of the buffers chosen before it, so an early
+# lead can leave the window once later buffers hang on the same net. Those
+# that end within the guard of the window's edges choose again, with the
+# register means of that moment, for a few passes.
+for {set pass 1} {$pass <= $sram_trim_passes} {incr pass} {
+    lassign [register_means] slow_mean fast_mean
+    set again {}
+    foreach clock_pin $srams {
+        if {[margin [sta_pin $clock_pin]] < $sram_lead_guard} {
+            lappend again $clock_pin
+        }
+    }
+    puts [format "SRAM clock pass %d: %d leads within %.1f ps of the window's edges" $pass [llength $again] $sram_lead_guard]
+    if {![llength $again]} {
+        break
+    }
+    foreach clock_pin $again {
+        lassign [trim $clock_pin] net count size pad_size
+        lassign [leads [sta_pin $clock_pin]] slow fast
+        puts [format "SRAM %s: from %s, %d pads of %s, %s, lead %.1f ps SS, %.1f ps FF" [[$clock_pin getInst] getName] \
+            [$net getName] $count $pad_size $size $slow $fast]
+    }
+}
+
 # unused pads
 set unused 0
 dict for {buffer pads} $sram_pads {
