@@ -361,7 +361,8 @@ Each report contains, in this order:
   its ``set_max_delay`` bound where the mode gives no clock
 * the three worst bounded paths of each crossing between ``core_clk`` and
   ``ring_clk``, and the bounded path of each reset pin
-* the boundary paths and clock latencies, timed again without derate and
+* the boundary paths of each port group and the worst path from or to each
+  of its pins, and the clock latencies, timed again without derate and
   uncertainty, from which the model comparison reads the block's figures
 
 .. list-table:: Setup and hold, route-4 layout (ps)
@@ -418,17 +419,24 @@ corners, with SRAM leads of 27.8 to 44.4 ps at SS and 17.6 to 27.1 ps at FF.
 Model comparison
 ~~~~~~~~~~~~~~~~
 
-``scripts/compare_model.py`` evaluates each model's tables at the clock and
-data transitions of the block's own boundary paths and at the 5 fF load of
-the reports. For every port group and clock it compares the model's worst
-setup, hold and latest and earliest clock to output with the block's figure
-from its reports of the same corner, and the clock tree paths with the
-earliest and latest insertion. The tolerance is 3 ps. The models and the
-reports come from one database, one set of parasitics and the same libraries,
-so they differ only by the linear interpolation of the model's tables, at
-most 1.2 ps on the route-4 layout (1.13 ps at SS, 0.56 ps at FF). A tolerance of 3 ps keeps a model error
-well inside the 8 ps hold uncertainty of the chip. A model written with the
-other corner's delays is off by over 100 ps and fails.
+``scripts/compare_model.py`` compares the models pin by pin with the block's
+own reports of the same corner. The reports give, besides the worst path of
+each port group, the worst path from or to each pin of the group against its
+clock. Each pin's setup, hold, or latest and earliest clock to output in the
+model is evaluated at the clock and data transitions of that pin's own path,
+and at the reports' 5 fF load plus the pin's own capacitance, which the
+model gives the wire inside the block and which its tables' load axis counts
+in, as the chip's timing does. The clock tree paths are compared with the
+earliest and latest insertion. The tolerance is 3 ps on every pin. A pin
+with an arc in the model and no path in the block, or a path and no arc,
+fails too. For each port group the comparison lists the worst figure of the
+block and of the model and the pin with the largest difference. The models
+and the reports come from one database and the same libraries, so they
+differ only by the linear interpolation of the model's tables: at most
+1.55 ps at SS and 0.89 ps at FF on the route-5 layout. A tolerance of 3 ps
+keeps a model error well inside the 8 ps hold uncertainty of the chip. A
+model with one output pin's delays 5 ps late fails on that pin, and a model
+of the other corner fails on its name.
 
 Hand-off
 ~~~~~~~~

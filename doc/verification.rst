@@ -13,7 +13,7 @@ Landing checks
 --------------
 
 ``scripts/ci.sh`` runs four lanes side by side, prints each lane's lines as
-they come, and fails if any of its 13 steps fails or outlives its time limit.
+they come, and fails if any of its 15 steps fails or outlives its time limit.
 The layout lane marks when placement and routing are done, and the other two
 lanes start their steps from those marks.
 
@@ -72,6 +72,17 @@ lanes start their steps from those marks.
      - ``vt-share``
      - SLVT cells at most 25% of the logic instances of the final DEF.
    * - layout
+     - Rule audit
+     - ``audit``
+     - Clock-trunk wire off M6 and M7 beyond the reach of pin access, cells
+       missing their padding and block shapes on reserved tracks in the
+       final DEF, each held to zero.
+   * - layout
+     - Clock report after the tree's repair
+     - ``clock-report``
+     - Register skew, clock slew and the SRAM clock lead at SS and FF on the
+       repair stage's estimated wires.
+   * - layout
      - Timing of the routed layout
      - ``reports``
      - The project's own timing of both modes at SS, TT and FF on the final
@@ -105,7 +116,7 @@ outside the landing checks.
 The final stage's check for nets without wire failed on a copy of the routed database
 of run whole-1 with the wire of one signal net removed. The router marker
 check, the strict rule audit and the SLVT check failed on the inputs listed in
-run route-4.
+run route-4, the pin by pin model comparison on those listed in run route-5.
 
 Scan shift simulation
 ---------------------

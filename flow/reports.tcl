@@ -216,6 +216,33 @@ foreach reset $resets {
     paths "reset $reset" -path_delay max -from [get_ports $reset]
 }
 
+# the worst path from or to each port of a group that has one, so that each
+# pin of the timing model is compared with the block at that pin's own
+# transition. The section may leave out ports with no path to the clock.
+proc pin_paths {group direction clock check} {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    add "== pins $group $direction $clock $check"
+    set count 0
+    foreach port [ports_of $group $direction] {
+        if {$direction eq "in"} {
+            set points [list -from $port -to [get_clocks $clock]]
+        } else {
+            set points [list -from [get_clocks $clock] -to $port]
+        }
+        with_output_to_variable report {
+            report_checks -path_delay $delay {*}$points -format full_clock_expanded -fields {slew cap} -digits 2 -no_line_splits
+        }
+        if {[regexp -line {^\s*-?[0-9.]+\s+slack \((MET|VIOLATED)\)$} $report]} {
+            add [string trimright $report]
+            add ""
+            incr count
+        }
+    }
+    if {$count == 0} {
+        lappend ::failures "pins $group $direction $clock $check: no path"
+    }
+}
+
 # boundary timing for the comparison with the timing models, which carry no
 # derate or uncertainty because the chip applies its own. The same paths are
 # timed again without them, so this goes last.
@@ -228,6 +255,7 @@ foreach entry [dict get $port_groups $mode] {
     }
     foreach check $checks {
         port_paths boundary $group $direction $clock $check
+        pin_paths $group $direction $clock $check
     }
 }
 with_output_to_variable report { report_clock_latency }

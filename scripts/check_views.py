@@ -202,6 +202,7 @@ def cell_pins(path, library, cell):
         elif kind == "pin":
             pins[name] = {"direction": attributes.get("direction"),
                           "clock": attributes.get("is_clock", attributes.get("clock")) == "true",
+                          "capacitance": attributes.get("capacitance"),
                           "timing": [child for child in children if child[0] == "timing"]}
         elif kind == "bus":
             if attributes.get("bus_type") not in widths:
@@ -214,6 +215,7 @@ def cell_pins(path, library, cell):
                 own = bits.get(bit, (None, None, {}, []))
                 pins[bit] = {"direction": own[2].get("direction", attributes.get("direction")),
                              "clock": False,
+                             "capacitance": own[2].get("capacitance", attributes.get("capacitance")),
                              "timing": shared + [child for child in own[3] if child[0] == "timing"]}
             extra = set(bits) - set(expand(name, msb, lsb))
             if extra:

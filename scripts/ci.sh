@@ -45,10 +45,14 @@ layout() {
   if [[ -e "$logs/placed" ]] && step layout "flow through detailed routing" 60 make final; then
     touch "$logs/routed"
     step layout "threshold share of the routed layout" 5 make vt-share
+    step layout "rule audit of the routed layout" 5 make audit
+    step layout "clock report after the tree's repair" 5 make clock-report
     step layout "timing of the routed layout" 20 make reports
     step layout "equivalence of the routed netlist" 50 make equivalence EQUIV_THREADS=4
   else
     skip layout "threshold share of the routed layout" "no routed layout"
+    skip layout "rule audit of the routed layout" "no routed layout"
+    skip layout "clock report after the tree's repair" "no routed layout"
     skip layout "timing of the routed layout" "no routed layout"
     skip layout "equivalence of the routed netlist" "no routed layout"
   fi
@@ -98,4 +102,4 @@ passed=$(cat "$logs"/*.steps | grep -c '^passed')
 failed=$(cat "$logs"/*.steps | grep -c -v '^passed')
 grep -h -v '^passed' "$logs"/*.steps | sed 's/^\([a-z]*\) /\1 step: /'
 echo "ci: $passed passed, $failed failed or skipped"
-((failed == 0 && passed == 13))
+((failed == 0 && passed == 15))

@@ -206,6 +206,18 @@ def model_figure(pins, templates, names, clock, direction, check, variables, lab
     return pick(values)
 
 
+def output_load(pins, name, arguments):
+    """Load on an output pin as the top's timing sees it: the reports' load
+    plus the pin's own capacitance, which the model gives the wire inside the
+    block and which its tables' load axis counts in."""
+    if pins[name]["direction"] != "output":
+        return arguments.load
+    capacitance = pins[name].get("capacitance")
+    if capacitance is None:
+        raise ViewError(f"{arguments.liberty}: output pin {name} has no capacitance")
+    return arguments.load + float(capacitance)
+
+
 def main():
     parser = argparse.ArgumentParser(description="a timing model against the block's own boundary timing")
     parser.add_argument("--top", default="azolla_wdn")
@@ -224,6 +236,7 @@ def main():
 
     rows = []
     compared = set()
+    failures = []
     for path in arguments.reports:
         mode, corner, sections = read_report(path)
         if corner.lower() != arguments.corner.lower():
@@ -257,21 +270,60 @@ def main():
         if not entries:
             raise ViewError(f"{path}: no boundary sections")
 
-        for group, direction, clock_name, check, item, label in entries:
-            port, block, slews = boundary(item, direction, check, label)
+        # each pin's model arc at the clock and data transitions of the block's
+        # own worst path from or to that pin. The group's row gives the worst
+        # figure of the block and of the model, and the pin with the largest
+        # difference between them.
+        for group, direction, clock_name, check, _, label in entries:
             names = [name for name, pin in pins.items()
                      if pin["direction"] == ("input" if direction == "in" else "output")
                      and any(fnmatch.fnmatchcase(name, pattern) for pattern in groups[group])]
             if not names:
                 raise ViewError(f"{arguments.liberty}: no {direction}put pins in {group}")
-            variables = {"related_pin_transition": slews["clock"], "input_net_transition": slews["clock"],
-                         "constrained_pin_transition": slews.get("data", 0.0),
-                         "total_output_net_capacitance": arguments.load}
-            model, worst = model_figure(pins, templates, names, port, direction, check, variables, arguments.liberty)
+            title = f"pins {group} {direction} {clock_name} {check}"
+            if title not in sections:
+                raise ViewError(f"{path}: no section {title}")
             figure = {("in", "setup"): "setup", ("in", "hold"): "hold",
                       ("out", "setup"): "output max", ("out", "hold"): "output min"}[(direction, check)]
-            rows.append((mode, group, direction, clock_name, figure, block, model, worst or "-"))
-            compared.update((name, port) for name in names)
+            largest = None
+            blocked = set()
+            models = []
+            blocks = []
+            pick = min if (direction, check) == ("out", "hold") else max
+            for item in read_paths(sections[title], f"{path}: {title}"):
+                name = item["start"] if direction == "in" else item["end"]
+                if name not in names:
+                    raise ViewError(f"{path}: {title}: {name} is no {direction}put pin of {group} in the model")
+                port, block, slews = boundary(item, direction, check, f"{path}: {title}")
+                variables = {"related_pin_transition": slews["clock"], "input_net_transition": slews["clock"],
+                             "constrained_pin_transition": slews.get("data", 0.0),
+                             "total_output_net_capacitance": output_load(pins, name, arguments)}
+                model, _ = model_figure(pins, templates, [name], port, direction, check, variables,
+                                        arguments.liberty)
+                blocked.add(name)
+                compared.add((name, port))
+                blocks.append(block)
+                if model is not None:
+                    models.append(model)
+                difference = float("inf") if model is None else abs(model - block)
+                if largest is None or difference > largest[0]:
+                    largest = (difference, block, model, name)
+            # a model arc that the block has no path for is a disagreement too
+            for name in names:
+                if name in blocked:
+                    continue
+                model, _ = model_figure(pins, templates, [name], port, direction, check,
+                                        {"related_pin_transition": 0.0, "input_net_transition": 0.0,
+                                         "constrained_pin_transition": 0.0,
+                                         "total_output_net_capacitance": output_load(pins, name, arguments)},
+                                        arguments.liberty)
+                if model is not None:
+                    failures.append(f"{mode} {group} {clock_name} {figure}: {name} has an arc in the model "
+                                    f"and no path in the block")
+            block_worst = pick(blocks)
+            model_worst = pick(models) if models else None
+            rows.append((mode, group, direction, clock_name, figure, block_worst, model_worst,
+                         largest[3], largest[1], largest[2]))
 
         latency = read_latency(sections.get("boundary latency", []), f"{path}: boundary latency")
         for clock_name, (least, most) in sorted(latency.items()):
@@ -288,23 +340,24 @@ def main():
                 if tables:
                     model = table_value(tables[0], templates, {"input_net_transition": slew},
                                         f"{arguments.liberty} {port}")
-                rows.append((mode, port, "in", clock_name, figure, value - arrival, model, port))
+                rows.append((mode, port, "in", clock_name, figure, value - arrival, model,
+                             port, value - arrival, model))
 
-    failures = []
     print(f"timing model {arguments.liberty} against the block's own timing at {arguments.corner.upper()}, "
           f"in ps, tolerance {arguments.tolerance:.1f} ps")
     print(f"{'mode':<6} {'ports':<10} {'dir':<4} {'clock':<9} {'figure':<14} {'block':>9} {'model':>9} "
-          f"{'difference':>10}  worst model pin")
-    for mode, group, direction, clock_name, figure, block, model, worst in rows:
-        if model is None:
-            failures.append(f"{mode} {group} {clock_name} {figure}: no arc in the model")
+          f"{'difference':>10}  pin of the largest difference")
+    for mode, group, direction, clock_name, figure, block, model, pin, pin_block, pin_model in rows:
+        if model is None or pin_model is None:
+            failures.append(f"{mode} {group} {clock_name} {figure}: no arc in the model for {pin}")
             print(f"{mode:<6} {group:<10} {direction:<4} {clock_name:<9} {figure:<14} {block:9.2f} {'-':>9} {'-':>10}")
             continue
-        difference = model - block
+        difference = pin_model - pin_block
         print(f"{mode:<6} {group:<10} {direction:<4} {clock_name:<9} {figure:<14} {block:9.2f} {model:9.2f} "
-              f"{difference:10.2f}  {worst}")
+              f"{difference:10.2f}  {pin}")
         if abs(difference) > arguments.tolerance:
-            failures.append(f"{mode} {group} {clock_name} {figure}: model {model:.2f} ps, block {block:.2f} ps")
+            failures.append(f"{mode} {group} {clock_name} {figure}: {pin}: model {pin_model:.2f} ps, "
+                            f"block {pin_block:.2f} ps")
 
     timed = sorted({name for name, pin in pins.items() for timing in pin["timing"]
                     if not pin["clock"] and timing[2].get("related_pin")}
