@@ -127,13 +127,16 @@ at FF ends on the ``m_axis_tid`` output. The worst hold at FF is between two
 registers of the second forward lifting stage.
 
 Other project checks on the same layout: floorplan and scan targets pass,
-the clock report passes at SS and FF, the hand-off model comparison passes,
-the scan shift simulation passes on 16 of 16 chains (53,736 flops), the
-four-state run passes, and the routed netlist is proved equal to the RTL.
+the clock report on extracted wires (``make reports``) passes at SS and FF,
+the hand-off model comparison passes, the scan shift simulation passes on 16
+of 16 chains (53,736 flops), the four-state run passes, and the routed
+netlist is proved equal to the RTL.
 
 Not run here
 ------------
 
 The whole sign-off run of this layout (``make signoff`` from a clean
-checkout) has not been run. Sign-off's checks were run on it in parts with
-``--only`` (run parts-2).
+checkout) has not been run. The clock report on the repair stage's estimated
+wires (``make clock-report``) was not run here; run whole-6 ran it on this
+layout, and it fails at FF (SRAM lead 14.0 ps against the 15 ps floor).
+Sign-off's checks were run on it in parts with ``--only`` (run parts-2).

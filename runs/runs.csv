@@ -48,3 +48,4 @@ release-1,sign-off,22.1,0.0,9.4,0,0,37277,"release run of 2b66663 (--release) on
 route-4,detailed route,10.6,0.0,9.6,0,0,37145,"layout of the ERROR_FLAGS mend rebuilt from synthesis; router markers 0 after detailed routing and 0 after the ECO reroute (441 cells added, 1,062 nets); strict rule audit 0/0/0; SLVT 5.23%; skew 37.3/27.0 ps; SRAM lead 27.8-44.4 ps SS, 17.6-27.1 ps FF; own timing reports, not sign-off"
 parts-2,sign-off,16.8,0.0,9.0,0,0,37145,"--only runs on the route-4 layout in eight parts: every check run passes (slack 36 of 36, electrical, routing 1.902 m, lvs, drc 3 of 3 (146,829 unjudged markers), gatesim 8 of 8 with the flags run, power 343.0 mW, IR 1.11%/1.21%, logic, constraints, crossings); goals error only for want of layout figures in its part; SIGNOFF PARTIAL, no sign-off"
 ci-9,landing checks,10.6,0.0,9.6,0,0,,"clean clone of 123bc5f beside a sign-off DRC run: 13 of 13 steps passed in 28 min (early sign-off 1,139 s, macros and supplies 624 s); final DEF identical to route-4"
+route-5,detailed route,12.3,0.0,10.0,0,0,37142,"SRAM clock feeds chosen again near the window's edges (clock report after the repair 17.4 ps at FF, route-4 14.0 ps) and the clock trunk routed first without timing (rule audit 0/0/0, 11 before); ECO setup margin 10 ps; router markers 0 and 0; SLVT 5.22%; skew 34.2/26.4 ps; SRAM lead 26.7-41.8 ps SS, 17.8-25.6 ps FF; model comparison pin by pin within 1.55 ps; own timing reports, not sign-off"
