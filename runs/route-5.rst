@@ -168,6 +168,15 @@ choice), global route 60 s, detailed route 44 s, ECO 112 s, final 31 s, GDS
 merge 309 s, views 109 s, timing reports 162 s (one path more for each port
 in every session).
 
+A clean clone of c0d135a (the flow and checks of this run) then ran the
+layout lane of the landing checks by hand, each target in turn on 8
+threads, beside run whole-6: placement (206 s), floorplan and outline
+checks, ``final`` (551 s; the final DEF 12.7 minutes after the start and bit
+for bit the DEF above), SLVT share (7 s), rule audit (107 s), clock report
+after the repair (37 s), timing reports (111 s) and equivalence (98 s), all
+passing. The other lanes were not run, for the memory that run whole-6
+held.
+
 Other project checks on the same layout: the floorplan and scan targets
 pass, the routed netlist is proved equal to the placed one and the placed
 one to the RTL, and the scan shift simulation of the routed netlist passes
