@@ -174,8 +174,12 @@ threads, beside run whole-6: placement (206 s), floorplan and outline
 checks, ``final`` (551 s; the final DEF 12.7 minutes after the start and bit
 for bit the DEF above), SLVT share (7 s), rule audit (107 s), clock report
 after the repair (37 s), timing reports (111 s) and equivalence (98 s), all
-passing. The other lanes were not run, for the memory that run whole-6
-held.
+passing. The routed lane's step, sign-off's macro and supply checks on the
+routed layout (``make signoff-routed-layout SIGNOFF_JOBS=2``), passed too:
+grid 7 of 7 and macros 7 of 7, in 621 s. The simulation and early sign-off
+lanes were not run, for the memory that run whole-6 held; the RTL, the
+testbench and the placed layout that they judge are those of route-4 and
+run ci-9.
 
 Other project checks on the same layout: the floorplan and scan targets
 pass, the routed netlist is proved equal to the placed one and the placed
@@ -186,4 +190,5 @@ Not run here
 ------------
 
 The whole sign-off run of this layout (``make signoff`` from a clean
-checkout) has not been run, nor any part of sign-off.
+checkout) has not been run; of sign-off's checks only the macro and supply
+checks above ran on it.
