@@ -236,7 +236,7 @@ The grid is built untrimmed, so the M5 and M7 straps run over the whole core
 height. The M8 straps start 0.992 um above the core origin, which keeps the
 lowest and highest about 0.2 um inside the core, and every V7 cut of their
 arrays has M7 beyond it on both ends. Static IR drop is judged by sign-off
-(1.11% on VDD and 1.21% on VSS in run parts-2).
+(1.11% on VDD and 1.21% on VSS in run whole-6 on route-4).
 
 Layout rules
 ------------
@@ -316,7 +316,10 @@ ungated nets that lie 40 to 130 ps ahead of the register mean at SS, with none
 to three pad buffers beside it and four buffer sizes, and keeps the choice
 whose leads lie deepest inside the window at both corners. A feed whose delay
 is mostly wire keeps it at FF while the register leaves speed up, so the
-choice is made at both corners rather than aimed at SS.
+choice is made at both corners rather than aimed at SS. The buffers choose
+in turn, and a later buffer on the same net delays the earlier ones, so
+every SRAM whose lead then lies within 2 ps of the window's edges chooses
+again, for up to three passes (run route-5).
 
 After that the constraints are read again with propagated clocks, and
 setup is repaired at SS and hold at FF with both corners loaded, with
@@ -336,9 +339,12 @@ at the field's west corner, and the wires in it climb over the macros on M5
 to reach M6, so M4 and M5 keep little or nothing (runs route-2 and
 route-3). The stage repairs timing on the global routes and fails on any
 overfull gcell edge, so detailed routing starts only from a clean global route.
-Signals route on M2 to M7. The ECO stage times the routed layout on its own
-extraction, repairs what is left, and reroutes only the nets whose cells
-changed. Both routing stages count the router's markers, keep the database,
+Signals route on M2 to M7. The detailed router routes the clock trunk nets
+first and without timing, the only way in which it keeps them to the M6 and
+M7 of their global routes (``tools/README.rst``). The ECO stage times the
+routed layout on its own extraction, repairs setup to a 10 ps margin and
+hold, which makes up what the untimed route cost, and reroutes only the
+nets whose cells changed. Both routing stages count the router's markers, keep the database,
 and then fail unless ``signoff/pending`` lists the markers under
 ``router_markers``. The final stage adds fill and writes the DEF, the netlist and the
 SPEF, and the GDS is merged with the kit's cell layouts. The macros have no

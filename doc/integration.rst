@@ -4,8 +4,8 @@ Integration notes
 ``azolla_wdn`` is one flat hard block. The chip places it between the DRAM
 reader on its west side and the compositor on its east side, feeds its clocks
 and resets from the south edge, and lets its display and DRAM buses cross it
-on the reserved M6 and M7 tracks. Figures marked route-4 come from the hand-off
-reports of the route-4 layout and are renewed with every layout.
+on the reserved M6 and M7 tracks. Figures marked route-5 come from the hand-off
+reports of the route-5 layout and are renewed with every layout.
 
 Placement
 ---------
@@ -81,7 +81,7 @@ models carry as their clock tree paths. Insertion counts from the pin without
 derate. The earliest core sinks are the SRAM clock pins, which are clocked
 ahead of the register leaves to cover the SRAM's hold time.
 
-.. list-table:: Insertion from the clock pins, route-4 layout (ps)
+.. list-table:: Insertion from the clock pins, route-5 layout (ps)
    :header-rows: 1
 
    * - Clock
@@ -91,24 +91,24 @@ ahead of the register leaves to cover the SRAM's hold time.
      - Register skew
    * - ``clk``
      - SS
-     - 316.7
-     - 394.1
-     - 37.3
+     - 316.2
+     - 387.6
+     - 34.2
    * - ``clk``
      - FF
-     - 201.4
-     - 249.5
-     - 27.0
+     - 200.4
+     - 247.2
+     - 26.4
    * - ``ring_clk``
      - SS
-     - 304.7
-     - 320.1
-     - 7.3
+     - 297.4
+     - 318.9
+     - 13.4
    * - ``ring_clk``
      - FF
-     - 176.8
-     - 192.9
-     - 12.5
+     - 172.3
+     - 193.5
+     - 17.5
 
 Resets
 ------
@@ -152,10 +152,10 @@ Port budgets
 The chip reads the block's side of each budget from the timing models. The
 worst figures of each port group are listed below as the models state them, at
 the pins, from the clock pin's edge and without derate or uncertainty. An input
-setup of -117.6 ps means that the data may arrive up to 117.6 ps after the
+setup of -123.2 ps means that the data may arrive up to 123.2 ps after the
 clock edge at ``clk``.
 
-.. list-table:: Worst boundary timing of each port group, route-4 layout (ps)
+.. list-table:: Worst boundary timing of each port group, route-5 layout (ps)
    :header-rows: 1
 
    * - Ports
@@ -164,33 +164,34 @@ clock edge at ``clk``.
      - FF
    * - ``s_axis_*``
      - setup, hold
-     - -117.6, 245.2
-     - -117.5, 172.9
+     - -123.2, 229.7
+     - -108.9, 170.2
    * - ``m_axis_*``
      - clock to output, latest and earliest
-     - 564.5, 493.8
-     - 322.8, 291.3
+     - 559.0, 489.3
+     - 318.6, 288.1
    * - ``ring_in_*``
      - setup, hold
-     - -132.3, 207.1
-     - -101.9, 137.9
+     - -125.8, 211.4
+     - -97.9, 137.7
    * - ``ring_out_*``
      - clock to output, latest and earliest
-     - 1354.3, 931.9
-     - 661.5, 485.5
+     - 1348.1, 923.6
+     - 653.9, 478.7
    * - ``scan_in`` (shift)
      - setup, hold on ``clk``
-     - -56.5, 253.7
-     - -50.9, 172.7
+     - -92.4, 251.3
+     - -101.3, 167.7
    * - ``scan_out`` (shift)
      - clock to output on ``clk``, latest and earliest
-     - 843.8, 502.2
-     - 488.7, 290.6
+     - 851.4, 504.0
+     - 491.3, 294.4
 
 The ``m_axis_*`` outputs are the tightest ports. At SS they meet the 355 ps
-budget with 94.3 ps to spare in the hand-off reports of the route-4 layout,
-and with 143.3 ps in sign-off run parts-2 on the same layout. Both time the output delay from the same
-kind of reference register near the mean arrival. The layout tool's timer
+budget with 106.1 ps to spare in the hand-off reports of the route-5 layout.
+Sign-off has not timed route-5; on route-4 it gave 143.3 ps (run whole-6)
+where the hand-off reports gave 94.3 ps. Both time the output delay from the
+same kind of reference register near the mean arrival. The layout tool's timer
 takes that register's early arrival, with the 0.95 derate and the
 reconvergence credit, where sign-off takes its late arrival. The hand-off
 figure is the more cautious of the two.
@@ -246,7 +247,7 @@ wide.
 
 The chip's grid connects to the M9 straps.
 
-.. list-table:: The block's own static IR drop, route-4 layout (sign-off run parts-2)
+.. list-table:: The block's own static IR drop, route-4 layout (sign-off run whole-6)
    :header-rows: 1
 
    * - Rail
@@ -365,7 +366,7 @@ Each report contains, in this order:
   of its pins, and the clock latencies, timed again without derate and
   uncertainty, from which the model comparison reads the block's figures
 
-.. list-table:: Setup and hold, route-4 layout (ps)
+.. list-table:: Setup and hold, route-5 layout (ps)
    :header-rows: 1
 
    * - Mode
@@ -375,36 +376,38 @@ Each report contains, in this order:
      - FF
    * - ``func``
      - setup
-     - +10.6
-     - +175.8
-     - +220.1
+     - +12.3
+     - +183.3
+     - +222.4
    * - ``func``
      - setup into registers and SRAMs
-     - +10.6
-     - +181.7
-     - +221.8
+     - +12.3
+     - +183.3
+     - +245.5
    * - ``func``
      - hold
-     - +19.1
-     - +15.1
-     - +9.6
+     - +24.0
+     - +15.2
+     - +10.0
    * - ``shift``
      - setup
-     - +111.3
-     - +312.4
-     - +411.9
+     - +116.3
+     - +283.2
+     - +378.0
    * - ``shift``
      - hold
-     - +19.1
-     - +15.1
-     - +9.6
+     - +24.0
+     - +15.2
+     - +10.0
 
-The worst functional setup path at SS lies inside the HL level-one shrinkage
-unit, and at TT and FF it is an ``m_axis_*`` output. The worst shift setup
-path is the bounded crossing from ``ring_clk`` into the core.
-Sign-off run parts-2 found +16.8, +191.0 and +238.8 ps into the registers of
-the same layout at SS, TT and FF, on parasitics that it extracts itself, and
-+19.3, +14.4 and +9.0 ps of hold in both modes, where these reports give
+The worst functional setup path at SS runs between two registers of a read
+port of the level-three detail store, at TT from an SRAM of the level-two
+store into a read port, and at FF it is an ``m_axis_*`` output. The worst
+shift setup path is the bounded crossing from ``ring_clk`` into the core.
+Sign-off has not timed route-5. On the route-4 layout, run whole-6 found
++16.8, +191.0 and +238.8 ps into the registers at SS, TT and FF, on
+parasitics that it extracts itself, and +19.3, +14.4 and +9.0 ps of hold in
+both modes, where these reports gave +10.6, +181.7 and +221.8 ps, and
 +19.1, +15.1 and +9.6 ps.
 
 A session fails on negative slack unless ``signoff/pending`` lists its item as
@@ -413,8 +416,8 @@ A session fails on negative slack unless ``signoff/pending`` lists its item as
 loaded driver has no parasitics, or a figure cannot be read. The clock report
 runs at SS and FF and fails on a miss unless ``signoff/pending`` lists
 ``clock_report``. Every session runs even when another fails, and the summary
-names the failed ones. On the route-4 layout the clock report passes at both
-corners, with SRAM leads of 27.8 to 44.4 ps at SS and 17.6 to 27.1 ps at FF.
+names the failed ones. On the route-5 layout the clock report passes at both
+corners, with SRAM leads of 26.7 to 41.8 ps at SS and 17.8 to 25.6 ps at FF.
 
 Model comparison
 ~~~~~~~~~~~~~~~~

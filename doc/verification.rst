@@ -355,7 +355,7 @@ check, which includes the resets at its start and the 1024-wide frame at its
 end.
 
 The four runs reach 1,988 of 1,990 lines and 747 of 751 branches of the RTL
-(99.9% and 99.5%, run parts-2). The points left uncovered are
+(99.9% and 99.5%, runs parts-2 and whole-6). The points left uncovered are
 ``rtl/wdn_line_store.sv`` lines 103 and 104 with the branch at line 103, the
 else branches at ``rtl/wdn_detail_store.sv`` lines 63 and 64, and one
 condition at ``rtl/wdn_shrink_core.sv`` line 348.
@@ -379,9 +379,9 @@ grant bit of the level-one detail store (``wdn_detail_store`` line 653), which
 the traffic run catches at W = 1088. Runs mutants-1 and mutants-2, before and
 after the unit cases below were added, and run mutants-3 with the restored
 comparisons of run bench-4, drew the same 30 and 20 mutants with the same
-verdicts and the same six survivors. Run parts-2, with the four-run testbench
-and the mended status crossing, again caught 28 and 16, with one more proved
-equivalent, and left the same six survivors.
+verdicts and the same six survivors. Runs parts-2 and whole-6, with the
+four-run testbench and the mended status crossing, again caught 28 and 16,
+with one more proved equivalent, and left the same six survivors.
 
 Each survivor of the draw now fails a unit case. The mutant was written by
 hand into a copy of the RTL outside the repository, and the unit case was run

@@ -135,8 +135,8 @@ netlist is proved equal to the RTL.
 Not run here
 ------------
 
-The whole sign-off run of this layout (``make signoff`` from a clean
-checkout) has not been run. The clock report on the repair stage's estimated
-wires (``make clock-report``) was not run here; run whole-6 ran it on this
-layout, and it fails at FF (SRAM lead 14.0 ps against the 15 ps floor).
-Sign-off's checks were run on it in parts with ``--only`` (run parts-2).
+The whole sign-off run of this layout is run whole-6, a later run from a
+clean checkout. The clock report on the repair stage's estimated wires
+(``make clock-report``) was not run here; run whole-6 ran it on this layout,
+and it fails at FF (SRAM lead 14.0 ps against the 15 ps floor). Sign-off's
+checks were run on it in parts with ``--only`` (run parts-2).

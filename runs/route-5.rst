@@ -55,10 +55,10 @@ Three detailed routes of the same global route, each 4 threads:
 The router's own description gives nets that are routed first their guides'
 layers only in a route without timing. The detailed-route stage now takes
 router options from the tool's hook, which routes the trunk nets first and
-without timing (``tools/README.rst``). That route left one path at -6.5 ps before the ECO, and the ECO's
-setup repair, with a margin of 0, ended at +1.05 ps in the timing reports.
-With a margin of 10 ps the ECO resized 8 cells, and the reports read
-+12.3 ps at SS.
+without timing (``tools/README.rst``). That route left one path at
+-6.5 ps before the ECO, and the ECO's setup repair, with a margin of 0,
+ended at +1.05 ps in the timing reports. With a margin of 10 ps the ECO
+resized 8 cells, and the reports read +12.3 ps at SS.
 
 Model comparison
 ----------------

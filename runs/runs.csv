@@ -49,3 +49,4 @@ route-4,detailed route,10.6,0.0,9.6,0,0,37145,"layout of the ERROR_FLAGS mend re
 parts-2,sign-off,16.8,0.0,9.0,0,0,37145,"--only runs on the route-4 layout in eight parts: every check run passes (slack 36 of 36, electrical, routing 1.902 m, lvs, drc 3 of 3 (146,829 unjudged markers), gatesim 8 of 8 with the flags run, power 343.0 mW, IR 1.11%/1.21%, logic, constraints, crossings); goals error only for want of layout figures in its part; SIGNOFF PARTIAL, no sign-off"
 ci-9,landing checks,10.6,0.0,9.6,0,0,,"clean clone of 123bc5f beside a sign-off DRC run: 13 of 13 steps passed in 28 min (early sign-off 1,139 s, macros and supplies 624 s); final DEF identical to route-4"
 route-5,detailed route,12.3,0.0,10.0,0,0,37142,"SRAM clock feeds chosen again near the window's edges (clock report after the repair 17.4 ps at FF, route-4 14.0 ps) and the clock trunk routed first without timing (rule audit 0/0/0, 11 before); ECO setup margin 10 ps; router markers 0 and 0; SLVT 5.22%; skew 34.2/26.4 ps; SRAM lead 26.7-41.8 ps SS, 17.8-25.6 ps FF; model comparison pin by pin within 1.55 ps; own timing reports, not sign-off"
+whole-6,sign-off,16.8,0.0,9.0,0,0,37145,"whole sign-off of the route-4 layout (261de88) from an emptied build, make signoff SIGNOFF_ARGS=--record on 12 jobs: SIGNOFF PASS, 27 checks, lock run alone (pass); every figure as parts-2 but bench 93.7 s; own checks all pass but the clock report after the repair (SRAM lead 14.0 ps at FF, floor 15); runs/signoff.csv renewed; 5 h 23 min"
