@@ -236,7 +236,7 @@ The grid is built untrimmed, so the M5 and M7 straps run over the whole core
 height. The M8 straps start 0.992 um above the core origin, which keeps the
 lowest and highest about 0.2 um inside the core, and every V7 cut of their
 arrays has M7 beyond it on both ends. Static IR drop is judged by sign-off
-(1.11% on VDD and 1.21% on VSS in run whole-6 on route-4).
+(1.08% on VDD and 1.26% on VSS in run whole-7 on route-5).
 
 Layout rules
 ------------

@@ -189,9 +189,8 @@ clock edge at ``clk``.
 
 The ``m_axis_*`` outputs are the tightest ports. At SS they meet the 355 ps
 budget with 106.1 ps to spare in the hand-off reports of the route-5 layout.
-Sign-off has not timed route-5; on route-4 it gave 143.3 ps (run whole-6)
-where the hand-off reports gave 94.3 ps. Both time the output delay from the
-same kind of reference register near the mean arrival. The layout tool's timer
+Sign-off gave 144.9 ps on the same layout (run whole-7). Both time the
+output delay from the same kind of reference register near the mean arrival. The layout tool's timer
 takes that register's early arrival, with the 0.95 derate and the
 reconvergence credit, where sign-off takes its late arrival. The hand-off
 figure is the more cautious of the two.
@@ -247,21 +246,22 @@ wide.
 
 The chip's grid connects to the M9 straps.
 
-.. list-table:: The block's own static IR drop, route-4 layout (sign-off run whole-6)
+.. list-table:: The block's own static IR drop, route-5 layout (sign-off run whole-7)
    :header-rows: 1
 
    * - Rail
      - Drop
    * - ``VDD``
-     - 1.11% (7.8 mV)
+     - 1.08% (7.6 mV)
    * - ``VSS``
-     - 1.21% (8.4 mV)
+     - 1.26% (8.8 mV)
 
 The drop was computed with ideal supplies on the M9 pin shapes, the testbench
-workload at TT (343.0 mW) and 2.0 mW for each SRAM. The chip's own drop up to
+workload at TT (343.1 mW) and 2.0 mW for each SRAM. The chip's own drop up to
 the straps adds to it, and the two together must stay within 3% per rail.
-The worst points lie at a tap buffer of the clock trunk
-(``clock_trunk_4_8``, near x = 365 µm, y = 55 µm). The SRAMs have a typical
+The worst points lie at tap buffers of the clock trunk
+(``clock_trunk_4_15`` near x = 579 µm, y = 161 µm on VDD and
+``clock_trunk_4_8`` near x = 365 µm, y = 55 µm on VSS). The SRAMs have a typical
 view only, so the figures are estimates.
 
 SRAM views
@@ -404,11 +404,9 @@ The worst functional setup path at SS runs between two registers of a read
 port of the level-three detail store, at TT from an SRAM of the level-two
 store into a read port, and at FF it is an ``m_axis_*`` output. The worst
 shift setup path is the bounded crossing from ``ring_clk`` into the core.
-Sign-off has not timed route-5. On the route-4 layout, run whole-6 found
-+16.8, +191.0 and +238.8 ps into the registers at SS, TT and FF, on
-parasitics that it extracts itself, and +19.3, +14.4 and +9.0 ps of hold in
-both modes, where these reports gave +10.6, +181.7 and +221.8 ps, and
-+19.1, +15.1 and +9.6 ps.
+On the same layout sign-off found +18.0, +179.3 and +248.9 ps into the
+registers at SS, TT and FF, on parasitics that it extracts itself, and
++21.2, +15.1 and +9.8 ps of hold in both modes (run whole-7).
 
 A session fails on negative slack unless ``signoff/pending`` lists its item as
 ``reports/CHECK/MODE/CORNER`` (``reports/hold/shift/ff``, for example, where

@@ -355,10 +355,10 @@ check, which includes the resets at its start and the 1024-wide frame at its
 end.
 
 The four runs reach 1,988 of 1,990 lines and 747 of 751 branches of the RTL
-(99.9% and 99.5%, runs parts-2 and whole-6). The points left uncovered are
-``rtl/wdn_line_store.sv`` lines 103 and 104 with the branch at line 103, the
-else branches at ``rtl/wdn_detail_store.sv`` lines 63 and 64, and one
-condition at ``rtl/wdn_shrink_core.sv`` line 348.
+(99.9% and 99.5%, runs parts-2, whole-6 and whole-7). The points left
+uncovered are ``rtl/wdn_line_store.sv`` lines 103 and 104 with the branch at
+line 103, the else branches at ``rtl/wdn_detail_store.sv`` lines 63 and 64,
+and one condition at ``rtl/wdn_shrink_core.sv`` line 348.
 
 Every frame that the testbench takes is compared beat by beat with the
 reference model, in data, TUSER, TLAST, TID and timing, except where a core
@@ -379,8 +379,8 @@ grant bit of the level-one detail store (``wdn_detail_store`` line 653), which
 the traffic run catches at W = 1088. Runs mutants-1 and mutants-2, before and
 after the unit cases below were added, and run mutants-3 with the restored
 comparisons of run bench-4, drew the same 30 and 20 mutants with the same
-verdicts and the same six survivors. Runs parts-2 and whole-6, with the
-four-run testbench and the mended status crossing, again caught 28 and 16,
+verdicts and the same six survivors. Runs parts-2, whole-6 and whole-7,
+with the four-run testbench and the mended status crossing, again caught 28 and 16,
 with one more proved equivalent, and left the same six survivors.
 
 Each survivor of the draw now fails a unit case. The mutant was written by

@@ -50,3 +50,4 @@ parts-2,sign-off,16.8,0.0,9.0,0,0,37145,"--only runs on the route-4 layout in ei
 ci-9,landing checks,10.6,0.0,9.6,0,0,,"clean clone of 123bc5f beside a sign-off DRC run: 13 of 13 steps passed in 28 min (early sign-off 1,139 s, macros and supplies 624 s); final DEF identical to route-4"
 route-5,detailed route,12.3,0.0,10.0,0,0,37142,"SRAM clock feeds chosen again near the window's edges (clock report after the repair 17.4 ps at FF, route-4 14.0 ps) and the clock trunk routed first without timing (rule audit 0/0/0, 11 before); ECO setup margin 10 ps; router markers 0 and 0; SLVT 5.22%; skew 34.2/26.4 ps; SRAM lead 26.7-41.8 ps SS, 17.8-25.6 ps FF; model comparison pin by pin within 1.55 ps; own timing reports, not sign-off"
 whole-6,sign-off,16.8,0.0,9.0,0,0,37145,"whole sign-off of the route-4 layout (261de88) from an emptied build, make signoff SIGNOFF_ARGS=--record on 12 jobs: SIGNOFF PASS, 27 checks, lock run alone (pass); every figure as parts-2 but bench 93.7 s; own checks all pass but the clock report after the repair (SRAM lead 14.0 ps at FF, floor 15); runs/signoff.csv renewed; 5 h 23 min"
+whole-7,sign-off,18.0,0.0,9.8,0,0,37142,"whole sign-off of the route-5 layout (b4f8798) from an emptied build, make signoff SIGNOFF_ARGS=--record on 12 jobs: SIGNOFF PASS, 28 checks, lock included; every own check passes (clock report after the repair 17.4 ps SRAM lead at FF, router markers 0 and 0, audit 0/0/0, SLVT 5.22%); output setup 144.9 ps; IR 1.08/1.26%; wire 1.875 m; bench 81.0 s; runs/signoff.csv renewed; 3 h 58 min"
